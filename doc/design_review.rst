@@ -1,0 +1,144 @@
+Hailsham-MF design review
+=========================
+
+The architecture was reviewed against the requirements before design work began, by
+working concrete cases through it. Rows R1 to R12 are the faults found then. Rows S1
+to S4 come from a second reading of the architecture against the requirements. Each
+of them held for the architecture as first written and is fixed in *Hailsham-MF
+specification* and *Hailsham-MF interface*. Run names refer to the test plan in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - In an all-0xFF block the run test at position 0 takes candidate -1, which
+       wraps to 4095 in 12 bits. The match at 0 gets offset 1 and no decoder accepts
+       it. Backward extension can reach below 0 the same way.
+     - serious
+     - A run candidate needs cur >= period, backward extension stops at the anchor
+       and at candidate position 0, and an assertion checks start >= offset for
+       every match.
+     - edge run (all 0x00, all 0xFF, period 2 and 4 from byte 0, tiled 64-byte
+       record, the text case), each block decoded
+   * - R2
+     - The kit's SRAM model starts unknown, so the first tag compare and then the
+       walk and ``m_axis_*`` go unknown in four-state simulation.
+     - serious
+     - Each lane fills all 512 head entries with tag 15 and position 0 after every
+       core reset.
+     - four-state netlist simulation of a reset and one block, no unknown on
+       ``m_axis_*``
+   * - R3
+     - In a uniform block every insert hits one head entry, so port B reads the
+       address that port A writes at the same edge, which the macro leaves
+       undefined.
+     - moderate
+     - The newest write is bypassed to the read and port B is disabled in that
+       cycle.
+     - assertion in the head wrapper, edge run with uniform and period-2 blocks
+   * - R4
+     - A core reset alone at beat 200 of block 7, with the source still running,
+       shifts every later block boundary by 312 beats. An early or late ``tlast``
+       does the same.
+     - serious
+     - ``tlast`` ends a block, short blocks are compressed at their length, extra
+       beats are dropped up to ``tlast``, and a cut output block is ended by a
+       terminator (S1, S3).
+     - framing run, resets run
+   * - R5
+     - Shifting 0101 through a scan chain that holds a reset synchroniser resets
+       the domain during shift.
+     - serious
+     - With ``test_mode`` high the reset port bypasses its synchroniser.
+     - scan shift simulation through every chain with an alternating pattern
+   * - R6
+     - If the core reset also resets the divider, ``axil_clk`` stops during the
+       reset and can restart one core cycle late, out of phase with a master on its
+       own divided clock.
+     - moderate
+     - Only the joint reset clears the divider, and ``axil_phase`` gives the phase
+       at the boundary.
+     - resets run (``rst_n`` alone, odd and even lengths, at each core cycle of an
+       AXI4-Lite transfer)
+   * - R7
+     - The sign-off cell ceiling of 62,000 lets synthesis grow to 93,000 cells
+       unnoticed.
+     - moderate
+     - None. The ceiling is twice the estimate because synthesis settings alone move
+       the count by half, and ``CMP_BYTES`` is set to meet the 31,000 estimate.
+     - cell count of each synthesis in the README's table
+   * - R8
+     - IR drop checked at the whole run's average power. A four-block run has both
+       lanes busy only about 92% of the time, so 1.6% over the run is about 2.1% at
+       1.25 times sustained power.
+     - moderate
+     - The power and IR checks use the window between ``sustained_start_ns`` and
+       ``sustained_end_ns`` from the workload run.
+     - sign-off power and IR on the workload run's activity
+   * - R9
+     - A ring on TopMetal1 alone cannot be built, since two rails cross each other's
+       straps. A 5 um Metal5 side drops about 20 mV of the 24 mV at 1.25 times.
+     - serious
+     - Metal5 ring sides north and south, 15 um or wider, TopMetal1 east and west,
+       tap pins on TopMetal1 over the ring, and a drop budget in the specification.
+     - power grid check at the floorplan in CI, sign-off IR
+   * - R10
+     - Four blocks at S = 27,000 measured from first beat to last output give 243
+       bytes a kilocycle, below 250. DRAIN is about four cycles a sequence, up to
+       1,700 cycles, not 600.
+     - moderate
+     - The figure is the input rate over the sustained window of a run of eight or
+       more blocks, S is budgeted at 24,000 (aim 20,000), and DRAIN is modelled a
+       sequence at a time.
+     - model's S and D on the workload, workload run
+   * - R11
+     - The core's 4.8 mm2 was taken for the die, and the bands (1,715 um) left no
+       room for the ring. Fitting the ring inside that outline would raise the
+       utilisation to 55.9%.
+     - moderate
+     - The core comes from 53% utilisation, the 1.6:1 outline is the die with the
+       ring between die and core, and the bands are re-budgeted to the core height.
+     - floorplan run, CI floorplan check of utilisation and macro legality
+   * - R12
+     - Macro address and data hold at the slow corner (up to 0.85 ns) exceeds a
+       register's 0.45 ns clock to output on about 4,000 macro inputs.
+     - note
+     - Counted in the cell area (about 0.06 mm2), constant inputs tied, macro clock
+       arrival set with the capture setup in view.
+     - hold repair counts after clock tree synthesis, in the run records
+   * - S1
+     - After power-on, or any core reset between blocks, dropping beats up to the
+       next ``tlast`` discards the first good block.
+     - serious
+     - An input in-block flag, cleared only by the joint reset. Beats are dropped
+       only if it was set.
+     - resets run (reset between blocks, reset in the middle of a block)
+   * - S2
+     - Asynchronous assertion of one reset changes registers at any point of the
+       cycle (DEPTH, the port handshakes), untimed, while the other side runs on.
+     - moderate
+     - Both resets are sampled on ``core_clk`` for assertion as well as release, so
+       every clear is timed as recovery and removal.
+     - resets run, recovery and removal checks in sign-off timing
+   * - S3
+     - After a core reset that cuts an output block, the formatter cannot tell the
+       fragment from the next block.
+     - serious
+     - After a core-only reset with the output in-block flag set, a terminator beat
+       with ``tkeep`` = 0 and ``tlast`` = 1 is sent first.
+     - resets run, framing run
+   * - S4
+     - With an odd number of blocks the throughput window can cover part of a
+       two-lane period. Nine blocks at a period of 37,000 cycles print 262 while the
+       true rate is 221.
+     - moderate
+     - The workload run uses an even number of blocks (eight), so the window covers
+       whole periods.
+     - workload run

@@ -1,0 +1,906 @@
+Hailsham-MF specification
+=========================
+
+Hailsham-MF is the LZ4 hash-chain match finder of the recorder controller. It takes
+4 KB blocks on a 64-bit AXI4-Stream, compresses each block on its own, and sends one
+LZ4 block per input block, in input order, on a second 64-bit AXI4-Stream. It is one
+flat block, ``hailsham_mf``, in IHP SG13G2 with a 115 MHz core clock.
+
+Two identical lanes take alternate blocks. A lane holds its block in its own macros,
+searches it, and keeps the result in place until the shared merger reads it out. The
+shared part also contains the input distributor, the AXI4-Lite registers, the memory
+BIST controller, the clock divider and the reset synchronisers.
+
+- Module names start with ``hmf_``. The lanes are ``u_lane0`` and ``u_lane1``.
+- The modes are ``func``, ``shift`` (full-scan shift at 25 MHz) and ``bist``.
+- The ports and registers are specified in *Hailsham-MF interface*.
+- ``CMP_BYTES`` (4 to 8, default 8) sets how many bytes the extender compares per
+  cycle. It changes cycle counts only, never the output. It is set after the first
+  synthesis to come nearest the planned 31,000 cells.
+
+Data flow
+---------
+
+The distributor gives the first block after each core reset to lane 0, the next to
+lane 1, and so on. A loading lane takes one beat in eight cycles, so a full block
+loads in 4096 cycles, and the input waits while the next lane in turn is busy.
+
+Each lane then runs LOAD, SEARCH and DRAIN. LOAD writes the block into two copies of
+the window and builds the hash chains. SEARCH finds the matches and writes each match's
+description into the window. The lane then waits until the merger reaches its block,
+and DRAIN hands the window's contents to the merger. The merger drains the lanes in
+block order, packs the LZ4 bytes into 64-bit words and sends them.
+
+Memories
+--------
+
+Every macro is the kit's SRAM behind a wrapper, with the macro instance named
+``u_macro`` inside it. Each lane has eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 24 40
+
+   * - table
+     - macro
+     - instances in the lane
+     - organisation
+   * - head
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - ``u_head``
+     - 512 entries, each {tag[3:0], pos[11:0]} in bits [15:12] and [11:0]
+   * - chain
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``u_chain0`` to ``u_chain2``
+     - one 96-bit word {chain2, chain1, chain0} per 8 positions, link of position
+       p in word p[11:3] at bits [12*p[2:0] +: 12]
+   * - window
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``u_win_a_even``, ``u_win_a_odd``, ``u_win_b_even``, ``u_win_b_odd``
+     - copies A and B, each split by 8-byte word w into an even bank (w[0] = 0)
+       and an odd bank (w[0] = 1), both at address w[8:1]
+
+Any 8 bytes from byte address a lie in words a>>3 and (a>>3)+1, which are in
+different banks. One access to both banks of a copy therefore returns 16 bytes, and a
+byte rotator picks the 8. Copy A serves the candidate side of the search. Copy B
+serves the current side and afterwards holds the lane's output until it is drained.
+
+We use the macros as follows.
+
+- A_DLY and B_DLY are tied to 1.
+- MEN, REN and WEN are high only in a cycle in which the port is accessed.
+- Address and enables are presented before clock edge t, and DOUT changes late in the
+  cycle after edge t. DOUT is registered at edge t+1 with no logic in front. The
+  window's DOUT may pass one 2:1 select first.
+- A macro holds DOUT until the next read of that port. A write with REN low leaves
+  DOUT unchanged.
+
+Port use by phase:
+
+=========  =====================  ====================  ===========  =====================================
+phase      head                   chain                 copy A       copy B
+=========  =====================  ====================  ===========  =====================================
+FILL       A writes               off                   off          off
+LOAD       B reads, A writes      A writes (bit mask)   writes       writes
+SEARCH     off                    B reads               reads        reads, token writes (byte mask)
+DRAIN      off                    off                   off          reads
+BIST       BIST ports             BIST ports            BIST ports   BIST ports
+=========  =====================  ====================  ===========  =====================================
+
+Lane phases
+-----------
+
+FILL
+   After the core reset ends, each lane writes all 512 head entries with tag 15 and
+   position 0 through port A, one a cycle. The lane is free after these 512 cycles.
+   The lane's 4-bit block tag is 0 after reset and counts up after every block the
+   lane loads, wrapping from 15 to 0. The fill leaves no head entry unknown in
+   simulation. A filled entry first matches in the lane's 16th block, and then it
+   names position 0, which is a real position.
+
+LOAD
+   The lane takes one beat in eight cycles and writes it at the same address into
+   copy A and copy B. The hash unit inserts one position a cycle. A position needs
+   the 5 bytes from it onward, so the positions of one beat are inserted once the
+   next beat has arrived. A block of N bytes loads in about N cycles.
+
+SEARCH
+   The lane samples the depth register when SEARCH starts and keeps that value for
+   the block. It runs the search below, writes each finished token into copy B, and
+   keeps the length of the first literal run in the lane register ``first_lits``.
+   At the end it raises ``out_ready``.
+
+DRAIN
+   When the merger reaches the lane's block it reads copy B through the lane's drain
+   port. The port takes one unaligned 8-byte read a cycle and returns the data in the
+   third cycle after the request. The lane is free again when the merger signals the
+   end of the drain.
+
+A lane cannot load its next block before it has been drained. While one lane
+searches, the merger can drain the other lane.
+
+Search algorithm
+----------------
+
+The model and the RTL must produce identical bytes, so the search is specified
+exactly. Positions in a block of N bytes run from 0 to N-1, where N = 8 x beats.
+
+Hash
+   For position p, the five bytes b0 to b4 = block[p..p+4] form the 40-bit value
+   u = b0 | b1<<8 | b2<<16 | b3<<24 | b4<<32. The 9-bit hash is
+   h(p) = (u ^ u>>9 ^ u>>18 ^ u>>27 ^ u>>36) & 0x1FF.
+
+Insertion
+   For p = 0 to N-5 in order, the hash unit reads e = head[h(p)], writes
+   head[h(p)] = {tag, p}, and writes link[p] = e.pos when e.tag equals the lane's tag.
+   Otherwise it writes link[p] = p, which is the null link. Positions N-4 to N-1 are
+   not inserted, and their links keep older values that the walk never reads.
+
+Head bypass
+   Inserts with the same hash in consecutive cycles meet in the head table's
+   read-modify-write. The newest write in flight is bypassed to the read, and port B
+   is not enabled in a cycle in which the bypass serves the read, because the macro
+   does not define a read and a write of one address at one edge.
+
+Run test
+   The current position cur is in a run of period P when cur >= P and the 8 bytes
+   from cur equal the 8 bytes from cur-P. We try P = 1, 2 and 4 in that order. In a
+   run the only candidate is cur-P, with no chain reads, and the depth is not used.
+   The 8 equal bytes guarantee a forward match of at least 7 bytes, so the match is
+   always taken and the search jumps over the run.
+
+Walk
+   Outside a run the walker starts at x = link[cur] and follows links. Each link
+   visited is a candidate. The walk stops after DEPTH candidates (the depth register,
+   0 to 31) or at a link that is not below the candidate it came from. That second
+   rule ends the walk at the null link and at any stale link (left by a block 16
+   blocks earlier with the same tag) that points at or above its own position. A
+   stale link that points below is a real position in the block, and the compare
+   judges it. With DEPTH = 0 only run candidates are used.
+
+Forward extension
+   f counts equal bytes block[q+i] == block[cur+i] from i = 0, stopping at the first
+   mismatch or when f reaches limit = N-5-cur. A match therefore ends at or before
+   N-5. A candidate with f below 5 is dropped.
+
+Backward extension
+   b counts equal bytes block[q-1-j] == block[cur-1-j] from j = 0. It stops at the
+   first mismatch, when cur-1-j falls below the anchor (the end of the last match, 0
+   at the start), or when q-1-j falls below 0. Bytes below position 0 never compare
+   equal.
+
+Selection
+   The selector keeps the candidate with the largest f + b. On a tie the earlier
+   candidate in walk order, which is the nearer one, stays. The best candidate is
+   taken at once (greedy). The match starts at cur-b with offset cur-q and length
+   f+b, and cur and the anchor move to cur+f. Without a match, cur moves on by one.
+
+The whole search for one block, with DEPTH as sampled at SEARCH start:
+
+::
+
+   anchor = 0
+   cur = 0
+   while cur <= N - 12:
+       limit = N - 5 - cur
+       period = first P in (1, 2, 4) with cur >= P and
+                block[cur+i] == block[cur+i-P] for i in 0..7
+       if period:
+           candidates = [cur - period]
+       else:
+           candidates = []
+           previous = cur
+           x = link[cur]
+           while len(candidates) < DEPTH and x < previous:
+               candidates.append(x)
+               previous = x
+               x = link[x]
+       best = none
+       for q in candidates:                      # nearest first
+           f = forward(q, cur, limit)
+           if f < 5:
+               continue
+           b = backward(q, cur, anchor)
+           if best is none or f + b > best.f + best.b:
+               best = (q, f, b)
+       if best is none:
+           cur = cur + 1
+       else:
+           take match (start = cur - b, offset = cur - q, length = f + b,
+                       literals before = cur - b - anchor)
+           cur = cur + f
+           anchor = cur
+   last literals = N - anchor
+
+Every match taken satisfies the following, and an assertion in the RTL checks the
+first of them for every match.
+
+- start >= offset, so the source never lies before position 0.
+- 1 <= offset <= 4095 and length >= 5.
+- start <= N-12 and start + length <= N-5.
+
+The last literal run is at least 5 bytes when N >= 12. A block shorter than 12 bytes
+is all literals.
+
+Chain walk pipeline
+-------------------
+
+A chain hop takes two cycles, and a candidate's first verdict is registered five
+cycles after the chain read that found it.
+
+=====  ==============================================================================
+cycle  work
+=====  ==============================================================================
+0      the chain address of the word holding link x is issued at edge 1
+1      chain macro access, the 96-bit word is registered at edge 2
+2      link select and run test, then the next chain address and the candidate's
+       copy A address are both issued at edge 3
+3      copy A access, 128 bits registered at edge 4
+4      byte rotate, registered at edge 5
+5      compare with the current bytes, the first verdict is registered at edge 6
+=====  ==============================================================================
+
+- Hops go on while verdicts are pending. With a hop every two cycles and a verdict
+  five cycles after its chain read, up to three candidates are in flight.
+- A first verdict with all ``CMP_BYTES`` equal and the limit not reached stalls the
+  hops while the extender reads copy A, ``CMP_BYTES`` a cycle, forward and then
+  backward.
+- The current bytes are prefetched from copy B ahead of cur, so copy B is in neither
+  loop. The token writes share copy B with the prefetch, and the walk unit orders
+  the two itself.
+- The next position's first chain read may start before the last verdicts of the
+  current walk return. It is dropped if a match is taken. This changes cycles only.
+
+Output format
+-------------
+
+Each input block gives one LZ4 block, and the blocks leave in input order. A
+sequence is a token byte, the literal-length extension bytes, the literals, a 16-bit
+little-endian offset and the match-length extension bytes. The token's high nibble
+is min(literals, 15) and its low nibble is min(length-4, 15). A field of 15 is
+continued in extension bytes in the usual LZ4 way (bytes of 255 while the remainder
+is at least 255, then the remainder). The last sequence holds only the last literal
+run, with no offset.
+
+The search keeps the LZ4 end rules. The last 5 bytes of a block are literals, and no
+match starts in the last 12 bytes.
+
+The bytes are packed little-endian into 64-bit words (byte 8w+k of the block's output
+in tdata[8k+7:8k] of word w). ``tkeep`` marks the bytes of the last word and ``tlast``
+ends the block. The smallest output (a 1-beat block) is 9 bytes in 2 words, and the
+largest (4096 bytes with no match) is 4114 bytes in 515 words.
+
+Tokens in copy B
+~~~~~~~~~~~~~~~~
+
+There is no memory for an output buffer, so each lane builds its output in place in
+copy B. Candidates are read from copy A, and the current side never reads more than
+4 bytes below the anchor (the run test). A match's token is written only when the
+next match is taken, and by then the current side works beyond the end of that next
+match, so the bytes under the token are not read again. The lane therefore writes
+the match's 40-bit token over the first five bytes of the match, with the byte mask.
+The literals stay where they are.
+
+This is why the minimum match is 5 bytes rather than LZ4's 4. A 4-byte match would
+have no room for its own token.
+
+A token also holds the length of the literal run that follows its match. That length
+is known only when the next match is taken or SEARCH ends, so the lane keeps the
+newest token in a register until then and writes it at bytes start to start+4,
+byte i holding T[8i+7:8i].
+
+========  ==========  ===========================================================
+bits      field       meaning
+========  ==========  ===========================================================
+11:0      offset      cur - q of the match, 1 to 4095
+24:12     length      match length in bytes, 5 to 4091
+37:25     lits_after  literal bytes between this match's end and the next match's
+                      start, or N minus this match's end for the last match
+39:38     (zero)      written as 0
+========  ==========  ===========================================================
+
+The first literal run (before the first match, or N when there is none) is in
+``first_lits``. The merger walks the block from position 0:
+
+::
+
+   position = 0
+   literals = first_lits
+   while position + literals < N:
+       read the token at t = position + literals
+       send token byte, literal extension, block[position .. t-1],
+            offset (2 bytes), match extension
+       position = t + length
+       literals = lits_after
+   send the last sequence with block[position .. N-1]
+
+Each token's address depends on the token before it, so the drain spends about four
+cycles a sequence plus one cycle for every 8 literal bytes.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long side east-west, and the power ring lies
+between the die edge and the core. Each lane's macros form three rows, with lane 0 at
+the south edge and lane 1 its mirror image about the centre line. The sizes are
+derived under Sizes and margins.
+
+Macros whose pins face each other share a channel, so the 96-bit chain read and the
+128-bit copy A read reach the walker without crossing a macro row. The macros' pins
+lie on their south edge, so a row with pins facing north is mirrored (MX).
+
+From south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 46 20
+
+   * - band
+     - height (um)
+     - content
+     - orientation
+   * - lane 0 chain row
+     - 219.77
+     - on the south core edge, ``u_head`` then ``u_chain0``, ``u_chain1``,
+       ``u_chain2`` from west to east
+     - MX, pins north
+   * - lane 0 walker channel
+     - 170
+     - hash unit at the west end next to the head macro, walker, copy A capture and
+       rotator, extender, selector
+     -
+   * - lane 0 copy A row
+     - 118.78
+     - ``u_win_a_even`` west of ``u_win_a_odd``, centred over ``u_chain1``
+     - R0, pins south
+   * - gap
+     - 10
+     - keep-out between the two window rows
+     -
+   * - lane 0 copy B row
+     - 118.78
+     - ``u_win_b_even`` and ``u_win_b_odd``, back to back with copy A
+     - MX, pins north
+   * - centre
+     - 430
+     - lane 0 current side (copy B capture, prefetch, run detector, token writes),
+       shared logic, lane 1 current side
+     -
+   * - lane 1 copy B row
+     - 118.78
+     - as lane 0
+     - R0, pins south
+   * - gap
+     - 10
+     -
+     -
+   * - lane 1 copy A row
+     - 118.78
+     - as lane 0
+     - MX, pins north
+   * - lane 1 walker channel
+     - 170
+     - as lane 0
+     -
+   * - lane 1 chain row
+     - 219.77
+     - on the north core edge, same order as lane 0
+     - R0, pins south
+
+- The distributor sits at the west end of the centre band and the merger at its east
+  end. The AXI4-Lite block and the BIST controller sit in the middle of the centre,
+  and the clock root is at the die centre.
+- The stream input pins (67) are on the west edge and the stream output pins (75) on
+  the east edge, both level with the centre band. The 123 clock, reset, AXI4-Lite
+  and test pins are on the north edge over the gap of about 200 um east of lane 1's
+  chain row, from where they reach the centre east of the window rows.
+- Pins are placed by script from the port lists. Macros are found by instance path
+  (for example ``u_lane0.u_chain1.u_macro``) and placed by script.
+
+Clocking
+--------
+
+``core_clk`` enters on port ``clk`` with a period of 8.695 ns. ``axil_clk`` is
+``core_clk`` divided by two inside the block, so the two share one root.
+
+- The divider register ``div_q`` toggles every core cycle and drives the enable of a
+  clock gate (``u_clock_divider.u_gate.u_cell``, an sg13g2_slgcp_1). The gate output
+  is ``axil_clk``, declared as a generated clock on that pin with ``core_clk`` as its
+  master. A rising edge of ``axil_clk`` ends each core cycle in which ``div_q`` is 1.
+- ``axil_phase`` is driven by ``div_q`` and gives the divided clock's phase at the
+  boundary. It is high in the core cycle that ends on a rising edge of ``axil_clk``.
+- Only the joint reset clears ``div_q``, so ``axil_clk`` and ``axil_phase`` run on in
+  phase through a reset of either domain alone.
+- The ``axil_clk`` domain contains only the AXI4-Lite slave and its configuration
+  registers. Everything else is on ``core_clk``. Paths between the two are timed as
+  synchronous paths with no exception.
+- Every clock gate is an sg13g2_slgcp_1 inside the wrapper ``hmf_clock_gate``, with
+  its test enable on ``test_mode``. In ``shift`` every gate is transparent, so every
+  register runs on ``core_clk`` at 40 ns.
+
+Each lane has one gate near the clock root and one gate per unit below it. The SRAM
+clock pins (CLK and BIST_CLK) hang on their lane's gate, and MEN decides whether a
+macro does anything in a cycle.
+
+===========================  =========================================================
+gate                         open while
+===========================  =========================================================
+lane (one per lane)          the lane is in FILL, LOAD, SEARCH or DRAIN, or BIST is
+                             active
+hash unit                    FILL or LOAD
+walk unit                    SEARCH (walker, captures, rotators, extender, selector,
+                             token writer, current-side prefetch)
+run detector                 SEARCH
+drain port                   DRAIN
+BIST collar                  BIST is active
+merger                       a lane has output ready, a terminator beat is pending or
+                             the output stream is busy
+BIST controller              BIST is active
+register block               an AXI4-Lite request or response is pending (below
+                             ``axil_clk``)
+===========================  =========================================================
+
+Gate enables come from registers. That makes 12 gates in the lanes, 3 in the shared
+part and the divider's gate, 16 in all.
+
+Power plan
+----------
+
+The requirements set two budgets, both measured from netlist activity.
+
+- Idle (clock running, no block in flight). Standard-cell power at most 15% of the
+  full-load standard-cell power, with every macro disabled.
+- One lane busy. Total power, macros included, at most 60% of full load.
+
+We meet them with the gates above and with the macro enables.
+
+- In idle every lane gate is closed, so the macros' clock pins do not toggle and every
+  MEN is low. The merger, BIST controller and register block gates are closed too.
+  What remains is the clock trunk to the 16 gates, the ungated registers and leakage.
+- A lane waiting for DRAIN is also gated off. Its data stays in copy B without a
+  clock.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+All figures here are estimates for two-lane sustained operation, from the kit's
+typical-corner Liberty energies and planned activity.
+
+=============================  ================================================  ===========
+part                           basis                                             power
+=============================  ================================================  ===========
+macros, one lane               about 105 pJ a cycle in LOAD and SEARCH           12 mW
+macros, two lanes                                                                24 mW
+registers and clock tree       about 6,000 registers at about 35 fJ a cycle,     18 mW
+                               three quarters of them clocked
+combinational cells            about 25,000 cells, 4 fJ a toggle, 15% activity   2 mW
+leakage                                                                          below 1 mW
+total                                                                            about 45 mW
+=============================  ================================================  ===========
+
+The macro figure takes the kit's access energies (window read 50 pJ and write 63 pJ,
+chain read 36 pJ and write 42 pJ, head read 20 pJ and write 23 pJ, per macro). In
+LOAD a lane reads and writes the head every cycle, writes a link into 1.25 chain
+macros on average, and writes a window word into each copy every 8 cycles, about
+110 pJ a cycle. In SEARCH we assume a 3-macro chain read every third cycle, a 2-bank
+copy A read every other cycle and a copy B read every eighth cycle, about 100 pJ a
+cycle.
+
+We carry 50 mW for the power grid, about 10% above the estimate.
+
+Idle budget
+   Full-load cell power is about 20 mW, so idle may draw about 3 mW of cell power.
+   Leakage and the clock trunk to the gates take about 1 mW, which leaves room for
+   about 500 ungated registers at 35 fJ a cycle. The ungated logic (reset
+   synchronisers, divider, distributor, lane sequencers, in-block flags, status
+   registers and counters) is planned at about 300 registers, so idle should come to
+   about 11%.
+
+One-lane budget
+   With a lane drawing L and the shared part, clock trunk and leakage drawing C, the
+   budget is L + C <= 0.6 (2L + C), which holds when C <= 0.5 L. From the estimate a
+   lane draws about 20 mW (12 mW macros and 8 mW cells) and C is about 5 mW, so one
+   lane busy comes to about 55% of full load.
+
+The project's power script measures both ratios on the final netlist with extracted
+parasitics, from the activity of the workload, one_lane and idle runs.
+
+Power grid
+~~~~~~~~~~
+
+- Vertical straps on TopMetal1, horizontal straps on Metal5 crossing the macros'
+  Metal4 supply pins, and Metal1 followpins. Nothing on TopMetal2, which belongs to
+  the chip.
+- The ring has its north and south sides on Metal5 and its east and west sides on
+  TopMetal1. Two rails cannot both run east-west on TopMetal1 across each other's
+  straps.
+- The supply pins are on TopMetal1 over the ring at the six tap sites per rail, three
+  on the north edge and three on the south edge. The sign-off configuration names
+  them as the sources.
+
+Sizes and margins
+-----------------
+
+Die and core
+~~~~~~~~~~~~
+
+Macro areas from the kit's LEF:
+
+==============  ==================  ==========  =====  ===============
+macro           size (um)           area (mm2)  count  total (mm2)
+==============  ==================  ==========  =====  ===============
+head            402.61 x 219.77     0.0885      2      0.177
+chain           685.49 x 219.77     0.1507      6      0.904
+window          784.48 x 118.78     0.0932      8      0.745
+all                                                    1.826
+==============  ==================  ==========  =====  ===============
+
+The cells are planned at about 0.72 mm2 after repair (an estimate). That covers
+about 29,300 planned cells and about 4,000 hold cells on macro inputs (about
+0.06 mm2, see Timing).
+
+- At 53% utilisation the core needs (1.826 + 0.72) / 0.53 = 4.80 mm2.
+- The ring needs two Metal5 sides of at least 15 um (see IR drop) with about 2 um
+  spacing, so we keep 40 um between core and die on the north and south edges. The
+  TopMetal1 sides on the east and west edges fit in 30 um.
+- With die width W = 1.6 H, (W - 60)(H - 80) = 4.80 mm2 gives H = 1,792 um.
+
+We take a die of 2,865 x 1,790 um and a core of 2,805 x 1,710 um (4.797 mm2). The
+utilisation is 2.546 / 4.797 = 53.1%. The outline is confirmed after the first
+placement, since the cell area is an estimate.
+
+Bands
+~~~~~
+
+The bands in the floorplan table add up to 2 x (219.77 + 170 + 118.78 + 10 +
+118.78) + 430 = 1,704.7 um against a core height of 1,710 um, which leaves 5.3 um.
+
+- The chain row is 402.61 + 3 x 685.49 = 2,459 um of macros, 2,489 um with 10 um
+  between macros, so 316 um of the 2,805 um core width stay free at the east end.
+- A window row is 2 x 784.48 + 10 = 1,579 um wide.
+- A lane's cells take about 0.28 mm2. A walker channel has about 0.48 mm2 of area and
+  the centre 1.21 mm2, so the planned placement density in the channels stays below
+  about 40%, which leaves room for the 128-bit capture buses (an estimate).
+
+Timing
+~~~~~~
+
+The slow corner is 1.08 V and 125 C, with 260 ps setup uncertainty and 5% derate on
+the macros. A ``core_clk`` cycle leaves 8.695 - 0.26 = 8.435 ns.
+
+==============================  =========  =========  =======================================
+path                            macro      with 5%    left for wire, setup and skew
+                                clock to   derate
+                                output
+==============================  =========  =========  =======================================
+chain DOUT to its capture       6.56 ns    6.89 ns    1.55 ns
+window DOUT to its capture      5.15 ns    5.41 ns    3.03 ns
+==============================  =========  =========  =======================================
+
+- The chain capture registers must sit within about 0.3 mm of the macro's output
+  pins, and the clock arrival at the macro and at its capture registers must be
+  balanced. The macro's clock to output rises by 0.14 ns at its 64 fF load limit, so
+  the DOUT wires stay short.
+- The window's 3 ns leave room for the 2:1 select in front of the capture.
+- The link select cycle (cycle 2 of the chain walk) has about 4 ns of logic and then
+  drives the chain address across the 2 mm chain row. After 0.45 ns clock to output
+  that leaves about 4 ns for the wire and the macro's address setup (0.3 to 0.85 ns
+  at the slow corner, depending on slew).
+- The macros' address and data hold at the slow corner is up to 0.85 ns against a
+  register's 0.45 ns clock to output. Most of the roughly 4,000 macro inputs need a
+  delay cell unless they are constant, and the window's bit masks are tied high
+  except where copy B takes token writes.
+- Port budgets. The stream input arrives 3.5 ns into the cycle, which leaves
+  4.94 ns to the first register at the west edge. The stream output leaves
+  8.435 - 3.9 = 4.54 ns from the output register to the east pins. AXI4-Lite has
+  9.6 ns outside each way in a 17.39 ns cycle, which leaves 7.53 ns inside.
+
+IR drop
+~~~~~~~
+
+The limit is 2% per rail at 1.25 times the two-lane sustained power. The drop is
+linear in the current, so the check at 1.0 times must show 1.6%, which is 19.2 mV of
+the 1.2 V supply.
+
+- At the 50 mW carried for the grid a rail draws 41.7 mA, or 6.9 mA per tap at 1.0
+  times (8.7 mA at 1.25 times).
+- The taps' current spreads along the Metal5 ring sides, about 460 um from a tap to
+  the point midway between two taps. Half of a tap's current flows each way and the
+  straps draw it off evenly, so the drop along a side is I x Rs x L / (4 w) with
+  Metal5 at Rs = 0.103 ohm per square. That is 6.9 mA x 0.103 x 460 / (4 w) = 82 mV um / w.
+- A 5 um side would drop 16 mV (20 mV at 1.25 times), most of the budget. The 6 mV
+  share below needs w >= 13.6 um, so the Metal5 sides are 15 um or wider and drop
+  5.5 mV.
+
+We share the 19.2 mV as follows, all at 1.0 times and all estimates.
+
+=========================================  ========
+part                                       drop
+=========================================  ========
+Metal5 ring sides, 15 um or wider          6 mV
+TopMetal1 straps and ring sides            2 mV
+Metal5 straps, via stacks, Metal1 rails    11 mV
+total                                      19 mV
+=========================================  ========
+
+The grid script sets the strap widths and pitches against this budget. The IR check
+runs at the floorplan stage in CI and in sign-off on the final layout.
+
+Throughput
+~~~~~~~~~~
+
+Each lane spends 4096 cycles in LOAD, S cycles in SEARCH and D cycles in DRAIN on a
+full block. With both lanes busy the block takes two blocks in every period of
+4096 + S + D cycles, so the input rate is 2 x 4096 / (4096 + S + D) bytes a cycle.
+The target of 0.25 needs 4096 + S + D <= 32,768, so S + D must stay below 28,672
+cycles, with a few cycles of hand-over between phases on top.
+
+- D is about four cycles a sequence plus one cycle per 8 literal bytes. It reaches
+  about 1,700 cycles for a 2:1 block of short matches.
+- We budget S at 24,000 cycles and aim at 20,000. These are estimates. A 2:1 block
+  has about 1,300 to 1,900 searched positions, and with 512 head entries an average
+  position has about four older positions with the same hash.
+- At the budget S + D is about 25,700 cycles, 10% below the limit. The reserve is to
+  overlap the next LOAD with DRAIN, since LOAD writes copy B one word in eight cycles
+  behind the drain's reads. It is not part of this design.
+
+Workload
+--------
+
+The throughput target holds on a sustained 2:1-compressible workload at chain depth
+16. The workload's generator and its parameters are in ``model/hmf_workload.py``.
+It builds each 4 KB block from seeded text records of plant status lines (unit,
+state, random numeric fields, and an occasional padding run), so a block is fixed by
+its index. A 2:1-compressible workload here means that every block compresses by 1.9
+to 2.1, measured as input size over the model's own output size.
+
+The model measures S and D per block on this workload. It counts cycles with the
+rules of the chain walk pipeline (first verdict five cycles after the chain read, a
+hop every two cycles, at most three candidates in flight, ``CMP_BYTES`` a cycle in
+the extender) and drains at four cycles a sequence plus one cycle per 8 literal
+bytes. If S and D exceed the budget, the walker is changed in the model before its
+RTL.
+
+The run record ``runs/model_cycles.rst`` gives the measured figures, made by
+``python3 model/cycles.py`` and ``python3 model/hmf_workload.py --blocks 8``. Over the
+eight workload blocks at ``CMP_BYTES`` = 8 the model gives the following (estimates,
+since they come from the model's trace and not from the RTL).
+
+===================================  =======  ===================
+figure                               mean     worst block
+===================================  =======  ===================
+S (cycles)                           22,204   22,724
+D (cycles)                           1,436    1,460
+2 x 4096 / (4096 + S + D)            0.295    0.290
+===================================  =======  ===================
+
+- S is inside the 24,000 budget but above the 20,000 aim. The worst S + D is 24,184
+  cycles, 4,488 below the 28,672 limit.
+- The eight blocks compress 32,768 bytes to 16,471 (ratio 1.989), each between 1.957
+  and 2.011.
+- With ``CMP_BYTES`` = 4 the worst block falls to 0.273 bytes a cycle, so we keep 8.
+- Incompressible blocks are slower (about 40,800 SEARCH cycles, 0.18 bytes a cycle).
+  The throughput target applies to the 2:1 workload only.
+
+The figure printed by the testbench's workload run replaces these once the RTL runs.
+
+The testbench's workload run feeds an even number of blocks, eight, at depth 16 with
+the source always valid and the sink always ready. It prints three figures.
+
+- ``FIGURE sustained_start_ns``, the time of the first accepted beat of block 2
+  (counting from 0).
+- ``FIGURE sustained_end_ns``, the time of the first accepted beat of the
+  second-to-last block.
+- ``FIGURE in_bytes_per_kcycle``, the input bytes accepted in that window times 1000
+  divided by the window's core cycles, rounded down. The target is 250 or more.
+
+The first two blocks are left out because the lanes reach their steady overlap only
+with the third block. With an even
+number of blocks both ends of the window are starts of lane 0 blocks, so the window
+covers whole two-lane periods. With an odd number it would not. For nine blocks at a
+period of T = 37,000 cycles the window runs from block 2 at T to block 7 at
+3T + 4096 and holds five blocks, which prints 262 while the true rate 8192 / T is 221.
+
+The power and IR checks use the same window, so they see two-lane sustained power.
+
+Registers
+---------
+
+The register map, with fields, access and reset values, is in *Hailsham-MF
+interface*, section Register map.
+
+- The configuration register CTRL lives in the ``axil_clk`` domain and is reset by
+  ``s_axil_aresetn``.
+- STATUS, MBIST_MAP, BLOCKS_IN and BLOCKS_OUT are held in the core domain and cleared
+  by the core reset. The AXI4-Lite block reads them directly, since both clocks share
+  one root.
+- A lane samples DEPTH when it enters SEARCH. A write while blocks are in flight
+  therefore applies from the next block to enter SEARCH.
+
+Framing
+-------
+
+A block is the beats up to and including ``tlast``, at most 512. The distributor and
+the merger follow these rules.
+
+- ``tlast`` on beat 512 is the normal case.
+- ``tlast`` before beat 512 ends a short block, which is compressed at its own length
+  N = 8 x beats. It sets the sticky framing error bit STATUS.FRAME_ERR.
+- Without ``tlast`` on beat 512 the block ends there and is compressed. The following
+  beats are accepted and dropped up to and including the next ``tlast``, and
+  FRAME_ERR is set.
+
+Two flags record whether each stream is inside a block. Only the joint reset clears
+them, so they survive a core-only reset.
+
+Input in-block flag
+   Set when a beat without ``tlast`` is accepted and cleared when a beat with
+   ``tlast`` is accepted, whether the beat is kept or dropped. After a core-only
+   reset with the flag set, the distributor first accepts and drops beats up to and
+   including the next ``tlast``, and sets FRAME_ERR. With the flag clear the next
+   beat starts a block. The beats after a missing ``tlast`` use the same mechanism.
+
+Output in-block flag
+   Set when an output beat without ``tlast`` is transferred and cleared when a beat
+   with ``tlast`` is transferred. A core reset in the middle of an output block ends
+   that block without ``tlast``. After a core-only reset with the flag set, the
+   merger first sends one terminator beat with ``tkeep`` = 0, ``tlast`` = 1 and
+   ``tdata`` = 0. The formatter discards every beat up to and including a beat with
+   ``tkeep`` = 0, which no normal block ends with.
+
+Blocks accepted before a core reset whose output had not fully left are lost, apart
+from the fragment that the terminator ends. After the reset the next block goes to
+lane 0.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axil_aresetn`` the AXI4-Lite domain, both
+active low.
+
+- Each reset port is sampled on ``core_clk`` by a two-stage register chain
+  (``hmf_reset_sync``, instances ``u_core_reset_sync`` and ``u_axil_reset_sync``)
+  whose registers have no asynchronous clear. The chain's output drives the
+  asynchronous clears of its domain.
+- Assertion and release both pass through the chain. A domain therefore enters reset
+  just after the second rising edge of ``core_clk`` at which its port is low, and
+  leaves it just after the second edge at which the port is high. Every clear and
+  every release is then timed as recovery and removal against ``core_clk`` or
+  ``axil_clk``.
+- The joint reset is a registered OR of the two synchronised resets, one edge later.
+  It is low only while both domains are in reset and clears only ``div_q`` and the
+  two in-block flags.
+- With ``test_mode`` = 1 each chain is bypassed by its port, so that scan shifting
+  through the chain cannot reset anything.
+
+What each reset does:
+
+Core reset alone
+   The lanes, the distributor, the merger, the BIST controller and collars, and the
+   status registers and counters return to reset. The AXI4-Lite registers keep their
+   values, and ``axil_clk`` and ``axil_phase`` keep running in phase. While the reset
+   lasts, reads of the status registers return their reset values. The in-block
+   flags keep their values.
+   After the release each lane runs its head fill.
+
+AXI4-Lite reset alone
+   The registers return to their reset values (DEPTH 16) and the AXI4-Lite
+   handshakes drop. Lanes in flight keep the depth they sampled, and the core's
+   traffic goes on undisturbed.
+
+Both together (joint)
+   Everything above, and ``div_q`` and both in-block flags are cleared. ``axil_clk``
+   stops until the joint reset ends. The source must then start with a new block,
+   and no terminator beat is sent.
+
+While a domain is in reset its ports accept nothing. What each port shows is in
+*Hailsham-MF interface*, section Resets during transfers.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 4 core cycles (34.8 ns) with ``clk``
+running. At power-on both are held low together for at least 4 core cycles, which
+is a joint reset.
+
+This length suffices for the following reasons.
+
+- A 4-cycle pulse spans four rising edges. Even when the edges at both ends fall in
+  the first stage's setup or hold window, at least three edges sample it low, so the
+  domain stays in reset for at least three core cycles.
+- Every register of a domain has its asynchronous clear on the chain's output, so one
+  cycle in reset clears it, and ready and valid outputs go low in that cycle.
+- Three core cycles include at least one full ``axil_clk`` cycle, so the AXI4-Lite
+  domain also sees its reset across a rising edge of its own clock.
+- Clock gates close within half a cycle of their enable registers being cleared, and
+  the macros' enables are low from the first cycle in reset, so no macro access
+  straddles the reset.
+- For the joint reset both synchronised resets overlap for at least two cycles when
+  the ports are low together for four, so the joint register samples them low.
+- ``axil_clk`` keeps running through a single reset, so no handshake waits on a
+  stopped clock.
+
+Memory BIST
+-----------
+
+``mbist_mode`` is a static test input. With it high, both stream ports are held
+(``s_axis_tready`` = 0 and ``m_axis_tvalid`` = 0), and the BIST controller starts
+in the first cycle after the core reset ends. It runs March C- on all 16 macros in
+parallel through their BIST ports.
+
+- The elements are {up w0} {up r0, w1} {up r1, w0} {down r0, w1} {down r1, w0}
+  {up r0} over addresses 0 to 511, with all-0 and all-1 data backgrounds.
+- The 256-word window macros skip the steps with address bit 8 set, since their
+  collar keeps MEN low for them.
+- The two-port macros run the march through port A and then again through port B.
+  The single-port window macros run it once, during the port A pass.
+- Each lane has a collar (``hmf_bist_collar``) and the shared part has the controller
+  (``hmf_bist_ctrl``). The controller sends one command a cycle at most on a bus
+  registered at both ends. The collar drives the macro's BIST pins with BIST_EN
+  high, registers the read data one cycle later, and compares it with the expected
+  bit, so the controller needs no knowledge of the latency.
+- A mismatch sets the macro's sticky fail bit. The failing-macro map has bit
+  8 x lane + i, with i = 0 for the head, 1 to 3 for chain 0 to 2, 4 and 5 for copy A
+  even and odd, and 6 and 7 for copy B even and odd.
+- At the end ``mbist_done`` goes high, ``mbist_fail`` is the OR of the map and
+  MBIST_MAP holds the map, all held until the next core reset.
+
+A march is 10 operations an address, so the two passes over 512 addresses take
+about 10,240 commands, about 89 us at one command a cycle. After a BIST run the
+memories hold no valid data, so ``rst_n`` must be pulsed with ``mbist_mode`` low
+before functional use. The head fill runs after that reset.
+
+Test plan
+---------
+
+The self-checking testbench drives the top level as *Hailsham-MF interface*
+specifies it.
+Every run compares each output block byte for byte with the model and decodes it
+against its input block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - covers
+   * - workload
+     - eight blocks of the sustained workload at depth 16, source always valid, sink
+       always ready. Prints the three throughput figures and gives the activity for
+       the power and IR checks.
+   * - one_lane
+     - workload blocks offered one at a time, each after the previous block's output
+       has left, so that at most one lane is busy. Gives the one-lane power activity.
+   * - idle
+     - reset, head fill and then no traffic with the clock running. Checks that every
+       macro enable stays low and gives the idle power activity.
+   * - mbist
+     - ``mbist_mode`` high through a core reset, then ``mbist_done``, ``mbist_fail``
+       = 0 and MBIST_MAP = 0. A second pass with one macro's read data bit forced
+       expects exactly that macro's bit in the map. Runs on RTL and on the final
+       netlist.
+   * - registers
+     - reset values, read-only and write-1-to-clear behaviour, ``wstrb``, unmapped
+       addresses, a read and a write of one register in the same cycle, a FRAME_ERR
+       clear in the same cycle as a new framing error, and a DEPTH change while
+       blocks are in flight.
+   * - resets
+     - each reset alone and both together at the 4-cycle minimum, from a random
+       start state, in LOAD, SEARCH, DRAIN, in the middle of an output block and in
+       each core cycle of an AXI4-Lite transfer, for odd and even lengths. Checks
+       ``axil_phase`` continuity, that no port accepts a transfer in reset, the
+       in-block flags, dropping and the terminator beat, a reset between blocks
+       (no good block lost) and an access in the first cycle after each reset.
+   * - framing
+     - short blocks down to one beat, ``tlast`` on beat 512, a missing ``tlast``
+       with dropped beats, FRAME_ERR, and the formatter's view of the terminator
+       beat.
+   * - edge
+     - blocks of all 0x00, all 0xFF, period 2 and period 4 from byte 0, a tiled
+       64-byte record, text that repeats its first word after a trailing space,
+       random data, one-beat and two-beat blocks, the longest matches, depth 0 and 31, and
+       more than 16 blocks so that the block tag wraps. Uniform and period-2 blocks
+       exercise the head bypass assertion.
+   * - backpressure
+     - random gaps in ``s_axis_tvalid`` and ``m_axis_tready``. Checks that the
+       output holds its data while not ready and that every block still decodes.
