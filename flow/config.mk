@@ -1,0 +1,84 @@
+export DESIGN_NAME = hailsham_mf
+export DESIGN_NICKNAME = hailsham_mf
+export PLATFORM = ihp-sg13g2
+
+HMF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export HMF_ROOT
+
+# SOURCES
+ifneq ($(wildcard $(HMF_ROOT)/design.json),)
+  export VERILOG_FILES := $(addprefix $(HMF_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HMF_ROOT)/design.json'))['files']))"))
+else
+  export VERILOG_FILES := $(sort $(wildcard $(HMF_ROOT)/rtl/*.sv))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(HMF_ROOT)/constraints/func.sdc
+export HMF_SDC_FILE = $(SDC_FILE)
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# RUN
+export NUM_CORES ?= 4
+export OR_SEED = 42
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+# The area script maps faster logic than the delay script on this kit, and the buffers that ABC leaves are
+# removed at the floorplan, where repair rebuilds what the placed netlist needs.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# FLOORPLAN
+export HMF_UTILIZATION = 53
+export HMF_ASPECT = 1.6
+# The supply ring sits between core and die, and its Metal5 sides take 33 um (two 15 um rails).
+export HMF_CORE_MARGIN = 34
+# Cell area added after synthesis that the core must hold at the planned utilization. At the first placement,
+# scan flops, a tie cell for each flop without reset and placement buffering had taken the cells to 1.37 times
+# the synthesis area; the clock tree and timing and hold repair add about 17% more.
+export HMF_CELL_GROWTH = 1.6
+export HMF_MACRO_HALO = 10
+export PRE_FLOORPLAN_TCL = $(HMF_ROOT)/flow/die_size.tcl
+export POST_FLOORPLAN_TCL = $(HMF_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(HMF_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(HMF_ROOT)/flow/check_macros.tcl
+export PDN_TCL = $(HMF_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(HMF_ROOT)/flow/supply_pins.tcl
+export MAKE_TRACKS = $(HMF_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(HMF_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# The macros and keep-outs leave the cells about 3.5 mm2 of core. At a target density of 0.60 the placer
+# spread the walker logic of a lane across its channel and the centre band and missed the placement target
+# by 0.1 ns; 0.70 kept those paths short at the same congestion estimate.
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(HMF_ROOT)/flow/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(HMF_ROOT)/flow/post_detail_place.tcl
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HMF_ROOT)/flow/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HMF_ROOT)/flow/global_route.tcl

@@ -1,0 +1,4 @@
+# Keep Metal2 free for pin access, which shortens detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15

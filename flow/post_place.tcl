@@ -1,0 +1,2 @@
+global_connect
+source $::env(HMF_ROOT)/flow/check_supply.tcl
