@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+FUNCTION_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 VARIANT := base
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(VARIANT)
@@ -10,11 +11,38 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
+.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
   clean-flow
 
+# TEST COMMAND
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m unittest model/test_model.py
+
+ci-function:
+	signoff run signoff/hailsham_mf.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(FUNCTION_CORES)
+
+ci-early: ci-flow
+	signoff run signoff/hailsham_mf.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(NUM_CORES)
+
+# INPUTS BY CONTENT
+# A new checkout gives every source a new date, and ORFS follows dates only. The build keeps a hash of the
+# flow's inputs: when it differs the stages start again, and when it matches the results are dated after the sources.
+FLOW_INPUTS := design.json $(sort $(wildcard rtl/*.sv constraints/*.sdc flow/*.tcl)) flow/config.mk
+FLOW_HASH = $(shell cat $(FLOW_INPUTS) | sha256sum | cut -c1-32)
+
+flow-inputs:
+	mkdir -p $(WORK_HOME)
+	if [ "$$(cat $(WORK_HOME)/inputs.sha 2>/dev/null)" = "$(FLOW_HASH)" ]; then \
+	  find $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports -type f -exec touch {} + 2>/dev/null || true; \
+	else \
+	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports; \
+	  echo $(FLOW_HASH) > $(WORK_HOME)/inputs.sha; \
+	fi
+
 # FLOW STAGES
-synth:
+synth: flow-inputs
 	$(ORFS) synth
 
 floorplan: synth

@@ -1,6 +1,6 @@
 // Hailsham-MF top: two LZ4 hash-chain lanes with the shared input, output, register and test logic.
 module hailsham_mf #(
-  parameter int CMP_BYTES = 8
+  parameter int CMP_BYTES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -12,7 +12,9 @@ with open(os.environ["HMF_SETTINGS"]) as stream:
         if match:
             settings[match.group(1)] = match.group(2)
 
-work = os.path.join(os.path.dirname(os.environ["HMF_SETTINGS"]), "count_cells")
+compare_width = os.environ.get("HMF_CMP_BYTES", "")
+parameters = f"-G CMP_BYTES={compare_width}" if compare_width else ""
+work = os.path.join(os.path.dirname(os.environ["HMF_SETTINGS"]), "count_cells" + compare_width)
 os.makedirs(work, exist_ok=True)
 libs = settings["LIB_FILES"].split()
 cell_lib = libs[0]
@@ -22,7 +24,7 @@ stat_file = os.path.join(work, "stat.json")
 
 script = f"""
 read_liberty -overwrite -setattr liberty_cell -lib {' '.join(libs)}
-read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top hailsham_mf {settings['VERILOG_FILES']}
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top hailsham_mf {parameters} {settings['VERILOG_FILES']}
 hierarchy -check -top hailsham_mf
 synth -top hailsham_mf
 dfflibmap -liberty {cell_lib} {dont_use}
@@ -77,6 +79,7 @@ def walk(name, multiplier):
 walk("hailsham_mf", 1)
 
 lines = ["Written by scripts/count_cells.py: leaf cells by unit, from a synthesis that keeps the hierarchy",
+         f"CMP_BYTES {compare_width or 'as in the RTL'}.",
          "(ABC area script, typical Liberty view). Counts include sub-units and leave out ABC's buffers,",
          "which the flow removes at the floorplan; the last column gives those buffers.",
          "",
