@@ -15,8 +15,8 @@ view.load_layout(design, options, True)
 view.load_layer_props(layers)
 view.add_missing_layers()
 
-# Metal1 followpins and the lower vias hide the cells, so leave them out.
-hidden = {(7, 0), (8, 0), (10, 0), (12, 0)}
+# Metal1 followpins, the lower vias and the Metal5 and TopMetal1 straps hide the cells, so leave them out.
+hidden = {(7, 0), (8, 0), (10, 0), (12, 0), (67, 0), (126, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
@@ -27,6 +27,7 @@ while not layer.at_end():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(image, 2400, 1500)
