@@ -7,7 +7,7 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(VARIANT)
 OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/$(VARIANT)
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
