@@ -1,0 +1,45 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes was run once on a deliberately broken input, outside the repository, to see it
+fail. The lines are the checks' own output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - output
+   * - ``flow/check_macros.tcl``
+     - chain1 moved onto chain0
+     - ``[ERROR FLW-0920] 1 macro placement problems.``
+   * - ``flow/check_supply.tcl``
+     - VDDARRAY! of ``u_lane0.u_head`` disconnected
+     - ``[ERROR FLW-0930] 1 supply connection problems.``
+   * - ``flow/floorplan.tcl``
+     - utilisation raised to 68%
+     - ``[ERROR FLW-0902] Centre band is 293.6 um high, below 300 um: the core is too short for the bands.``
+   * - ``scripts/check_constraints.tcl``
+     - a port name misspelt (``m_axis_tredy``)
+     - ``Constraint check (func): SDC message: [WARNING STA-0366] port 'm_axis_tredy' not found.`` then ``FAIL``
+   * - ``scripts/check_constraints.tcl``
+     - the ``m_axis`` output delays removed
+     - ``Constraint check (func): FAIL, 75 lines above.``
+   * - ``scripts/check_floorplan.tcl``
+     - a copy A macro turned and moved, a pin on the wrong edge, a cell in a keep-out
+     - ``Floorplan check: FAIL: u_lane0 u_win_a_even pins face north (MX), wanted south`` and six more
+   * - ``scripts/placed_timing.tcl``
+     - period cut to 7 ns
+     - ``Placed timing: FAIL, setup -1.722 ns is below the placement target -0.43 ns.``
+   * - ``scripts/count_cells.py``
+     - an RTL file with a syntax error
+     - ``count_cells: yosys failed`` (exit 1)
+   * - ``scripts/layout_image.py``
+     - a missing DEF
+     - exit 1
+   * - ``model/test_model.py``
+     - the model's tie-break changed from ``>`` to ``>=``, and separately its hash changed
+     - ``test_vector_files`` fails on both
+
+The supply check also failed once on the real design: 9,372 supply pins of buffers added in global placement
+were unconnected, and ``global_connect`` was added to the hook that follows placement.
