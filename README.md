@@ -35,8 +35,10 @@ design is **not signed off**.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and the hand-off views. A trial of the clock-tree stage showed a -3.6 ns setup miss
-  into the register block's read data, whose clock passes two gates; it is being worked on.
+- Clock tree, routing, fill, GDS and the hand-off views. A first trial of the tree and global route
+  (`runs/cts_grt_trial.rst`) routed with no overflow, but showed about 50 delay buffers on the clock root balancing
+  the register block's doubly gated clock, and setup at global route from -5.03 ns before repair. Both are the next
+  work.
 - Scan chains are not stitched yet, so `scan_out` is tied low in the RTL.
 - The design is 48% over the planned cell count at the narrowest compare width (`runs/size.rst`).
 - The multicycle on `s_axil_aresetn` into its synchroniser (constraints/control.sdc) has its reason written but no
