@@ -872,22 +872,25 @@ against its input block.
      - workload blocks offered one at a time, each after the previous block's output
        has left, so that at most one lane is busy. Gives the one-lane power activity.
    * - idle
-     - reset, head fill and then no traffic with the clock running. Checks that every
-       macro enable stays low and gives the idle power activity.
+     - reset, head fill and then no traffic with the clock running. Checks that the
+       ports stay quiet and the registers hold their reset values, and gives the idle
+       power activity. Macro enables are not visible at the ports, so the power check
+       of the final netlist is what shows them low.
    * - mbist
      - ``mbist_mode`` high through a core reset, then ``mbist_done``, ``mbist_fail``
-       = 0 and MBIST_MAP = 0. A second pass with one macro's read data bit forced
-       expects exactly that macro's bit in the map. Runs on RTL and on the final
-       netlist.
+       = 0 and MBIST_MAP = 0, the stream ports held, and a normal block after a core
+       reset. The memory models never fail, and the testbench cannot force a fault
+       without reaching into the design, so the collars' fail path is tested only
+       by the lane's own development bench.
    * - registers
      - reset values, read-only and write-1-to-clear behaviour, ``wstrb``, unmapped
-       addresses, a read and a write of one register in the same cycle, a FRAME_ERR
-       clear in the same cycle as a new framing error, and a DEPTH change while
-       blocks are in flight.
+       addresses, a read and a write of one register in the same cycle, back-to-back
+       transfers, the block counters, and DEPTH changed between blocks.
    * - resets
-     - each reset alone and both together at the 4-cycle minimum, from a random
-       start state, in LOAD, SEARCH, DRAIN, in the middle of an output block and in
-       each core cycle of an AXI4-Lite transfer, for odd and even lengths. Checks
+     - each reset alone and both together at the 4-cycle minimum, at random times
+       under random traffic, in LOAD, in the middle of an output block, between
+       blocks, and at each core cycle of an AXI4-Lite transfer for lengths of 4
+       and 5 cycles. Checks
        ``axil_phase`` continuity, that no port accepts a transfer in reset, the
        in-block flags, dropping and the terminator beat, a reset between blocks
        (no good block lost) and an access in the first cycle after each reset.
@@ -899,8 +902,9 @@ against its input block.
      - blocks of all 0x00, all 0xFF, period 2 and period 4 from byte 0, a tiled
        64-byte record, text that repeats its first word after a trailing space,
        random data, one-beat and two-beat blocks, the longest matches, depth 0 and 31, and
-       more than 16 blocks so that the block tag wraps. Uniform and period-2 blocks
-       exercise the head bypass assertion.
+       more than 16 blocks so that the block tag wraps, and blocks of letter runs
+       with near-miss period-2 patterns and nine-byte runs at depths 16 and 0.
+       Uniform and period-2 blocks exercise the head bypass assertion.
    * - backpressure
      - random gaps in ``s_axis_tvalid`` and ``m_axis_tready``. Checks that the
        output holds its data while not ready and that every block still decodes.

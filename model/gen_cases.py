@@ -58,6 +58,32 @@ def long_block(seed):
     return record_text(seed, WINDOW_BYTES + 3 * BEAT_BYTES)
 
 
+def run_test_block(seed):
+    # Each run of one letter is followed by a near miss of the run test: a period-2 pattern that
+    # breaks in its sixth byte, or a run of exactly nine bytes that starts one byte later. The
+    # block starts and ends with random bytes, so no match is taken near either end.
+    rng = SplitMix64(seed)
+    letters = b"abcdefghijklmnopqrstuvwxyz"
+    out = bytearray(random_bytes(seed, 3 * BEAT_BYTES))
+    broken_period = True
+    while len(out) < WINDOW_BYTES - 20 * BEAT_BYTES:
+        picks = []
+        while len(picks) < 3:
+            letter = letters[rng.below(len(letters))]
+            if letter not in picks:
+                picks.append(letter)
+        run, low, high = picks
+        out += bytes([run]) * (10 + rng.below(8))
+        if broken_period:
+            out += bytes([low, run, low, run, low, run, high, run, high])
+        else:
+            out += bytes([low]) + bytes([high]) * 9
+        broken_period = not broken_period
+        out += random_bytes(seed * 1000 + len(out), 6 + rng.below(8))
+    out += random_bytes(seed + 1, WINDOW_BYTES - len(out))
+    return bytes(out)
+
+
 # CASES
 
 def edge_blocks():
@@ -98,11 +124,13 @@ def tagwrap_blocks():
 def build_cases():
     workload = [workload_block(k) for k in range(8)]
     depth_blocks = [workload_block(100 + k) for k in range(4)]
+    run_blocks = [run_test_block(31), run_test_block(32), random_bytes(33, 8 * BEAT_BYTES), record_text(34, WINDOW_BYTES)]
     return [
         ("workload", [(data, DEFAULT_DEPTH) for data in workload]),
         ("one_lane", [(workload_block(300 + k), DEFAULT_DEPTH) for k in range(4)]),
         ("edge", [(data, DEFAULT_DEPTH) for data in edge_blocks()]),
         ("tagwrap", [(data, DEFAULT_DEPTH) for data in tagwrap_blocks()]),
+        ("runs", [(data, DEFAULT_DEPTH) for data in run_blocks] + [(data, 0) for data in run_blocks]),
         ("depth", list(zip(depth_blocks, (1, 31, 0, 16)))),
         ("framing", [
             (workload_block(500), DEFAULT_DEPTH),
@@ -145,6 +173,21 @@ def check_edge(results):
         raise hmf_model.ModelError("short literal blocks have matches")
     find_match(results[12], start=3, offset=3, length=8)
     find_match(results[13], start=8, offset=8, length=11)
+
+
+def check_runs(results):
+    n = WINDOW_BYTES
+    for result in results[4:6]:
+        if any(match.offset != 1 for match in result.matches):
+            raise hmf_model.ModelError("block %d: a match at depth 0 that is not a run of one byte" % result.index)
+    if not any(match.length == 8 for match in results[5].matches):
+        raise hmf_model.ModelError("block 5: no nine-byte run taken one byte in")
+    for result in results[:2]:
+        if result.matches[0].start < 3 * BEAT_BYTES or result.matches[-1].end > n - 8 * BEAT_BYTES:
+            raise hmf_model.ModelError("block %d: a match in the random bytes at either end" % result.index)
+    first = results[3].matches[0]
+    if (first.start, first.offset, first.length) != (5, 1, 5):
+        raise hmf_model.ModelError("record block: the first match is not the five zeros at byte 5")
 
 
 # VECTORS
@@ -204,6 +247,8 @@ def main(argv=None):
         results = run_case(blocks)
         if name == "edge":
             check_edge(results)
+        if name == "runs":
+            check_runs(results)
         if not args.check_only:
             write_case(args.dir, name, blocks, results)
         total_in = sum(result.n for result in results)

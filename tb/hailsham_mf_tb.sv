@@ -1632,6 +1632,17 @@ module hailsham_mf_tb;
     send_blocks(0, block_count - 1);
     wait_all_out();
     check_counters("after the tagwrap case");
+
+    // run test near misses at depths 16 and 0
+    // The core reset puts the blocks in lanes 0, 1, 0, 1, so lane 1 takes the record block straight after a
+    // block whose search ran to its last position.
+    @(negedge clk);
+    core_reset(4);
+    load_case("runs");
+    send_blocks(0, block_count - 1);
+    wait_all_out();
+    write_depth(16);
+    check_counters("after the runs case");
   endtask
 
   task automatic test_backpressure();
