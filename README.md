@@ -12,7 +12,7 @@ is `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
 
-The figures below come from commit a8481ea (the RTL and flow as landed; later commits touch records only). The design
+The figures below come from commit a8481ea (the RTL and flow as landed); later commits add the `runs` bench case and records. The design
 is taken through detailed placement. Clock tree, routing, GDS and sign-off in every mode are not done yet, so the
 design is **not signed off**.
 
@@ -21,7 +21,7 @@ design is **not signed off**.
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 | bench `test=workload`, a8481ea |
 | bench on the RTL | every run passes | 9 of 9 | `signoff run ... --only lock,design,bench`, a8481ea |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `--only coverage,mutants`, f2016b8 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `--only coverage,mutants`, f2016b8 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (a second draw, `--seed 2`: 25 of 30, 14 of 20) | `--only coverage,mutants`, f848e8d |
 | size | about 31,000 cells | 45,914 at CMP_BYTES 4 (48% over) | `runs/size.rst`, a8481ea |
 | setup at placement, slow corner | -0.43 ns or better | -0.404 ns | `make ci-flow`, a8481ea |
 | hold at placement, fast corner | reported | -0.204 ns (before the tree) | `make ci-flow`, a8481ea |
@@ -43,6 +43,8 @@ design is **not signed off**.
 - The design is 48% over the planned cell count at the narrowest compare width (`runs/size.rst`).
 - The multicycle on `s_axil_aresetn` into its synchroniser (constraints/control.sdc) has its reason written but no
   proof or testbench assertion yet.
+- The second mutant draw misses the all-modules bar; its survivors change cycles or power only, or need a faulty
+  memory that the bench cannot force (`runs/mutants.rst`).
 - Every sign-off check that needs a netlist or layout stands in `signoff/pending`.
 
 ## Build and test
