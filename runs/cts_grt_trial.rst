@@ -39,8 +39,10 @@ Global routing finished with no overflow on any layer:
     [INFO GRT-0018] Total wirelength: 6005124 um
 
 Setup with global-route parasitics was far worse than after the tree. Repair started from -5.03 ns on 855
-endpoints, the worst on copy A address pins (``u_lane0.u_win_a_odd.u_macro/A_ADDR[7]``), and stood at -1.12 ns
-after 1,010 iterations when this record was written. We did not read those paths at one corner yet, so we cannot
+endpoints, the worst on copy A address pins (``u_lane0.u_win_a_odd.u_macro/A_ADDR[7]``), and ended at -0.954 ns
+with 53 endpoints left (``RSZ-0062 Unable to repair all setup violations``, 287 buffers, 485 cells resized, the
+worst on ``u_lane0.u_win_a_even.u_macro/A_MEN``). Hold repair then found 636 endpoints and again stopped at -3.55 ns
+on ``u_regs.s_axil_rdata``, the mixed-corner figure above. We did not read those paths at one corner yet, so we cannot
 say how much of the miss is the mixed-corner effect and how much is the walker's address path crossing the lane.
 
 .. list-table::
@@ -62,7 +64,7 @@ say how much of the miss is the mixed-corner effect and how much is the walker's
      - -5.03
      - 855
      - 0
-   * - global route, during repair
-     - -1.12
-     - 855
+   * - global route, after repair
+     - -0.954
+     - 53
      - 0
