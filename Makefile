@@ -1,17 +1,19 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
-FUNCTION_CORES ?= 8
+# Runs repeat exactly only at a fixed thread count: every flow stage runs on eight.
+NUM_CORES := 8
+FUNCTION_CORES ?= 6
 WORK_HOME := $(CURDIR)/build/flow
 VARIANT := base
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(VARIANT)
 OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/$(VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/$(VARIANT)
 
-ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS_ANY := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+ORFS := $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
+.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
   clean-flow
 
 # TEST COMMAND
@@ -29,8 +31,9 @@ ci-early: ci-flow
 # INPUTS BY CONTENT
 # A new checkout gives every source a new date, and ORFS follows dates only. The build keeps a hash of the
 # flow's inputs: when it differs the stages start again, and when it matches the results are dated after the sources.
-FLOW_INPUTS := design.json $(sort $(wildcard rtl/*.sv constraints/*.sdc flow/*.tcl)) flow/config.mk
-FLOW_HASH = $(shell cat $(FLOW_INPUTS) | sha256sum | cut -c1-32)
+FLOW_INPUTS := design.json $(sort $(wildcard rtl/*.sv constraints/*.sdc $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)))) flow/config.mk
+# Comment lines are left out of the hash, so that a comment alone starts nothing again.
+FLOW_HASH = $(shell cat $(FLOW_INPUTS) | grep -v -E '^[[:space:]]*(#|//)' | sha256sum | cut -c1-32)
 
 flow-inputs:
 	mkdir -p $(WORK_HOME)
@@ -50,6 +53,37 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# ECO
+# A scripted round on the routed database, in a variant of its own: timing repair with extracted parasitics,
+# the touched nets routed again, fill, then the flow's final report and GDS. It is redone when the routed
+# database or the script changes.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco
+ECO_HASH = $(shell cat $(WORK_HOME)/inputs.sha flow/eco.tcl | grep -v -E '^[[:space:]]*#' | sha256sum | cut -c1-32)
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN ?= 0.02
+
+eco: finish
+	if [ "$$(cat $(ECO_RESULTS)/eco.sha 2>/dev/null)" != "$(ECO_HASH)" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hailsham_mf/eco $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/eco \
+	    $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/eco && \
+	  $(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    HMF_ECO_FROM=$(RESULTS) HMF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) HMF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds && \
+	  echo $(ECO_HASH) > $(ECO_RESULTS)/eco.sha; \
+	else \
+	  find $(ECO_RESULTS) -type f -exec touch {} +; \
+	fi
 
 # CI: PLACEMENT, THEN THE CHECKS
 # Global placement leaves cells over the macros and their keep-outs, so the checks read the legalized placement.

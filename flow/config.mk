@@ -12,7 +12,7 @@ else
   export VERILOG_FILES := $(sort $(wildcard $(HMF_ROOT)/rtl/*.sv))
 endif
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(HMF_ROOT)/constraints/func.sdc
+export SDC_FILE = $(HMF_ROOT)/constraints/flow.sdc
 export HMF_SDC_FILE = $(SDC_FILE)
 
 # MACROS
@@ -32,7 +32,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 # RUN
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 export OR_SEED = 42
 export SKIP_REPORT_METRICS = 1
 
@@ -75,10 +75,15 @@ export POST_DETAIL_PLACE_TCL = $(HMF_ROOT)/flow/post_detail_place.tcl
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 100 um gave the root tree 13 levels and 2.3 ns to the first registers; every 250 um, 7 levels.
+export CTS_BUF_DISTANCE = 250
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HMF_ROOT)/flow/post_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HMF_ROOT)/flow/global_route.tcl
+
+# FILL
+# Fill cells only: the kit's decap cells break its M1.b rule where they abut.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -27,8 +27,8 @@ foreach line [split $log "\n"] {
 }
 
 # CHECK_SETUP
-# The scan flops' scan data and enable pins stay unconnected until the chains are stitched after global
-# placement, so they are counted apart. Case analysis leaves logic of the other mode untimed (the stopped
+# Scan data and enable pins that are still unconnected (a database from before the chains are stitched
+# after global placement) are counted apart. Case analysis leaves logic of the other mode untimed (the stopped
 # BIST clock in func), so an endpoint fails only where no mode times it: in shift, which clocks every
 # register, at once, and in the functional modes where neither func nor bist times it (the bist run reads
 # the func run's list). Every other finding of check_setup fails.

@@ -9,13 +9,14 @@ config.cell_outline_layer = "OUTLINE (200/0)"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK (201/0)"
 config.produce_via_geometry = False
+config.produce_special_routing = False
 
 view = pya.LayoutView()
 view.load_layout(design, options, True)
 view.load_layer_props(layers)
 view.add_missing_layers()
 
-# Metal1 followpins, the lower vias and the Metal5 and TopMetal1 straps hide the cells, so leave them out.
+# The supply grid is not read, and the lower vias would hide the cells.
 hidden = {(7, 0), (8, 0), (10, 0), (12, 0), (67, 0), (126, 0)}
 layer = view.begin_layers()
 while not layer.at_end():

@@ -581,6 +581,10 @@ module hailsham_mf_tb;
     cycle++;
     core_history = {core_history[6:0], rst_n};
     axil_history = {axil_history[6:0], s_axil_aresetn};
+    // The constraints let the register bus reset reach its synchroniser one core edge late, which holds only
+    // while every low pulse of the port lasts at least four core cycles, as the interface requires.
+    if (axil_history[1:0] == 2'b01 && axil_history[4:1] != 4'b0000)
+      fail("s_axil_aresetn low for fewer than four core cycles");
     if (test_mode) begin
       core_in_reset = !core_history[0];
       axil_in_reset = !axil_history[0];
