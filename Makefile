@@ -14,7 +14,7 @@ ORFS := $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
-  clean-flow
+  power-ratios views own-checks signoff clean-flow
 
 # TEST COMMAND
 ci: ci-model ci-function ci-flow ci-early
@@ -30,7 +30,8 @@ ci-early: ci-flow
 
 # INPUTS BY CONTENT
 # A new checkout gives every source a new date, and ORFS follows dates only. The build keeps a hash of the
-# flow's inputs: when it differs the stages start again, and when it matches the results are dated after the sources.
+# flow's inputs: when it differs the stages start again, and when it matches every result gets one and the same
+# date after the sources. Touching them one by one gives each its own time, and ORFS then redoes later stages.
 FLOW_INPUTS := design.json $(sort $(wildcard rtl/*.sv constraints/*.sdc $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)))) flow/config.mk
 # Comment lines are left out of the hash, so that a comment alone starts nothing again.
 FLOW_HASH = $(shell cat $(FLOW_INPUTS) | grep -v -E '^[[:space:]]*(#|//)' | sha256sum | cut -c1-32)
@@ -38,7 +39,8 @@ FLOW_HASH = $(shell cat $(FLOW_INPUTS) | grep -v -E '^[[:space:]]*(#|//)' | sha2
 flow-inputs:
 	mkdir -p $(WORK_HOME)
 	if [ "$$(cat $(WORK_HOME)/inputs.sha 2>/dev/null)" = "$(FLOW_HASH)" ]; then \
-	  find $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports -type f -exec touch {} + 2>/dev/null || true; \
+	  now=$$(date +%s); \
+	  find $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports -type f -exec touch -d @$$now {} + 2>/dev/null || true; \
 	else \
 	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports; \
 	  echo $(FLOW_HASH) > $(WORK_HOME)/inputs.sha; \
@@ -64,25 +66,31 @@ finish: route
 	$(ORFS) finish
 
 # ECO
-# A scripted round on the routed database, in a variant of its own: timing repair with extracted parasitics,
+# A scripted round on the routed database, in a variant of its own: parasitics extracted at the slow and fast
+# corners, the BIST controller's clock delayed, slew and load repair, shift hold, functional setup and hold,
 # the touched nets routed again, fill, then the flow's final report and GDS. It is redone when the routed
-# database or the script changes.
+# database's inputs or the script change.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco
-ECO_HASH = $(shell cat $(WORK_HOME)/inputs.sha flow/eco.tcl | grep -v -E '^[[:space:]]*#' | sha256sum | cut -c1-32)
-ECO_SETUP_MARGIN ?= 0.02
-ECO_HOLD_MARGIN ?= 0.02
+ECO_OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/eco
+ECO_HASH = $(shell cat $(WORK_HOME)/inputs.sha flow/eco.tcl scripts/views.tcl scripts/corners.tcl | grep -v -E '^[[:space:]]*#' | sha256sum | cut -c1-32)
+ECO_VARS := HMF_ECO_FROM=$(RESULTS) HMF_ECO_SPEF_SLOW=$(ECO_OBJECTS)/spef/hailsham_mf_slow.spef \
+  HMF_ECO_SPEF_FAST=$(ECO_OBJECTS)/spef/hailsham_mf_fast.spef HMF_ECO_SETUP_MARGIN=0.02 HMF_ECO_HOLD_MARGIN=0.02 \
+  HMF_ECO_SLEW_MARGIN=10 HMF_ECO_CAP_MARGIN=15 HMF_ECO_DELAY_BUFFER_NS=0.10
 
 eco: finish
 	if [ "$$(cat $(ECO_RESULTS)/eco.sha 2>/dev/null)" != "$(ECO_HASH)" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hailsham_mf/eco $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/eco \
-	    $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/eco && \
-	  $(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    HMF_ECO_FROM=$(RESULTS) HMF_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) HMF_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+	  rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(WORK_HOME)/logs/ihp-sg13g2/hailsham_mf/eco \
+	    $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/eco && \
+	  for corner in slow fast; do \
+	    HMF_VIEW=spef HMF_CORNER=$$corner HMF_DB=$(RESULTS)/6_final.odb HMF_HANDOFF=$(ECO_OBJECTS)/spef \
+	      $(OPENROAD) scripts/views.tcl || exit 1; \
+	  done && \
+	  $(ORFS_ANY) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_VARS) && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ORFS_ANY) FLOW_VARIANT=eco do-6_report do-gds && \
 	  echo $(ECO_HASH) > $(ECO_RESULTS)/eco.sha; \
 	else \
-	  find $(ECO_RESULTS) -type f -exec touch {} +; \
+	  now=$$(date +%s); find $(ECO_RESULTS) -type f -exec touch -d @$$now {} +; \
 	fi
 
 # CI: PLACEMENT, THEN THE CHECKS
@@ -132,6 +140,60 @@ layout-image:
 # CELLS BY UNIT
 cell-count: flow-settings
 	HMF_SETTINGS=$(FLOW_ENV) python3 scripts/count_cells.py
+
+# HAND-OFF VIEWS
+# One openroad session for each view and corner. A corner's parasitics come before its SDC and timing model.
+FINAL ?= $(RESULTS)
+FINAL_DB = $(FINAL)/6_final.odb
+FINAL_GDS = $(FINAL)/6_final.gds
+HANDOFF := $(CURDIR)/build/handoff
+CHECKS := $(CURDIR)/build/checks
+VIEW_CORNERS := slow typ fast
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 2
+VIEW = HMF_DB=$(FINAL_DB) HMF_HANDOFF=$(HANDOFF) $(CHECK_OPENROAD) scripts/views.tcl
+PYTHON_EXE ?= python3
+
+views:
+	mkdir -p $(HANDOFF)
+	test -s $(FINAL_GDS)
+	cp $(FINAL_GDS) $(HANDOFF)/hailsham_mf.gds
+	test -s $(HANDOFF)/hailsham_mf.gds
+	HMF_VIEW=lef $(VIEW)
+	HMF_VIEW=netlist $(VIEW)
+	for corner in $(VIEW_CORNERS); do \
+	  HMF_VIEW=spef HMF_CORNER=$$corner $(VIEW) || exit 1; \
+	  HMF_VIEW=lib HMF_CORNER=$$corner $(VIEW) || exit 1; \
+	done
+	HMF_VIEW=sdc HMF_CORNER=slow $(VIEW)
+
+# OWN CHECKS
+# Each check runs, and the target fails at the end if any of them failed.
+own-checks:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  HMF_CORNER=$$corner HMF_DB=$(FINAL_DB) HMF_CHECKS=$(CHECKS) $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	HMF_DB=$(FINAL_DB) HMF_CHECKS=$(CHECKS) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top hailsham_mf --report $(CHECKS)/topmetal2.txt || status=1; \
+	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v $(FINAL)/scan_chains.txt --out build/gatecheck/scan --jobs 3 || status=1; \
+	python3 scripts/xcheck_sim.py $(FINAL)/6_final.v --out build/gatecheck/xcheck || status=1; \
+	python3 scripts/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef --jobs 3 || status=1; \
+	exit $$status
+
+# POWER RATIOS ON THE FINAL NETLIST
+power-ratios:
+	python3 scripts/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef --jobs 3
+
+# SIGN-OFF
+# The flow from a clean checkout to the GDS, the sign-off command on it, the project's own checks and the
+# hand-off views. Every part runs; the target fails at the end if any failed.
+signoff: finish
+	status=0; \
+	signoff run signoff/hailsham_mf.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports

@@ -1,5 +1,7 @@
 include = "signoff/hailsham_mf.limits.toml"
 design = "design.json"
+# A flat block of 62,000 cells and a 3 mm die: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hailsham_mf/base/1_2_yosys.v"
