@@ -67,7 +67,7 @@ finish: route
 
 # ECO
 # A scripted round on the routed database, in a variant of its own: parasitics extracted at the slow and fast
-# corners, the BIST controller's clock delayed, slew and load repair, shift hold, functional setup and hold,
+# corners, the BIST controller's clock delayed, slew and load repair, functional setup and hold,
 # the touched nets routed again, fill, then the flow's final report and GDS. It is redone when the routed
 # database's inputs or the script change.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco
@@ -176,7 +176,7 @@ own-checks:
 	done; \
 	HMF_DB=$(FINAL_DB) HMF_CHECKS=$(CHECKS) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top hailsham_mf --report $(CHECKS)/topmetal2.txt || status=1; \
-	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v $(FINAL)/scan_chains.txt --out build/gatecheck/scan --jobs 3 || status=1; \
+	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v $(RESULTS)/scan_chains.txt --out build/gatecheck/scan --jobs 3 || status=1; \
 	python3 scripts/xcheck_sim.py $(FINAL)/6_final.v --out build/gatecheck/xcheck || status=1; \
 	python3 scripts/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef --jobs 3 || status=1; \
 	exit $$status

@@ -80,11 +80,8 @@ hmf_eco_mode $::env(HMF_SDC_FILE)
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(HMF_ECO_SLEW_MARGIN) -cap_margin $::env(HMF_ECO_CAP_MARGIN) -verbose
 
-# SHIFT HOLD
-# The functional constraints leave the BIST controller's clock stopped, so its shift paths were never
-# repaired; the shift constraints time every scan path.
-hmf_eco_mode constraints/shift.sdc
-repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
+# The shift constraints cannot follow the functional ones in one session (OpenSTA keeps a port's delay
+# with a reference pin), so shift hold is not repaired here.
 
 # FUNCTIONAL SETUP AND HOLD
 hmf_eco_mode $::env(HMF_SDC_FILE)
