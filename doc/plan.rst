@@ -549,6 +549,14 @@ We take a die of 2,865 x 1,790 um and a core of 2,805 x 1,710 um (4.797 mm2). Th
 utilisation is 2.546 / 4.797 = 53.1%. The outline is confirmed after the first
 placement, since the cell area is an estimate.
 
+The first routed layout has 63,294 standard cells of 1.034 mm2 (fill cells aside),
+against the 0.72 mm2 planned. At 53% the core then needs (1.826 + 1.034) / 0.53 =
+5.40 mm2, and with the margins above the die at 1.6:1 is about 3,033 x 1,896 um. The
+flow sizes the die from the synthesis area with an allowance for scan, tie cells, the
+tree and repair, and gave a die of 3,038.40 x 1,897.56 um with a core of 2,970.40 x
+1,829.56 um (5.434 mm2, 34 um between core and die). That layout is at 52.6%, so the
+outline of 3,038.40 x 1,897.56 um is the one that we propose for the limits.
+
 Bands
 ~~~~~
 
@@ -908,3 +916,13 @@ against its input block.
    * - backpressure
      - random gaps in ``s_axis_tvalid`` and ``m_axis_tready``. Checks that the
        output holds its data while not ready and that every block still decodes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8481ea, the RTL that the first full pass took to a routed
+layout. None of the findings of that pass called for an RTL change so far: they lie in
+the flow, the constraints and the sign-off configuration. The setup misses that remain
+after the ECO round (about 2 ns on the walker and macro-enable paths) may still call for
+a register on those paths once the flow repairs against the routed wires' load. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.

@@ -40,6 +40,27 @@ fail. The lines are the checks' own output.
    * - ``model/test_model.py``
      - the model's tie-break changed from ``>`` to ``>=``, and separately its hash changed
      - ``test_vector_files`` fails on both
+   * - testbench, ``s_axil_aresetn`` pulse length
+     - a register-bus reset of three core cycles in the registers run
+     - ``BENCH FAIL at 999844.3 ns (cycle 114978): s_axil_aresetn low for fewer than four core cycles``
+   * - ``scripts/scan_shift_sim.py``
+     - chain 3 listed two flops short; separately, SCD of chain 5 position 400 cut
+     - ``SCAN FAIL`` on chain 3 from cycle 1857 (498 bits), and on chain 5 from cycle 897 (973 bits)
+   * - ``scripts/xcheck_sim.py``
+     - reset pin of the ``m_axis_tvalid`` flop tied to X
+     - ``m_axis_tvalid`` unknown from cycle 3403, and the block never ends
+   * - ``scripts/power_ratios.py``
+     - one-lane limit set to 50% for the run; separately, a missing netlist and renamed nets in the activity
+     - ``53.2% (limit 50%) FAIL``; ``POWER RATIOS: FAIL, missing netlist``; 31,404 of 61,797 nets without activity
+   * - ``scripts/check_utilization.tcl``
+     - limit set to 52.5% for the run
+     - ``Utilization check: FAIL``
+   * - ``scripts/check_topmetal2.py``
+     - a test GDS with one TopMetal2 shape placed three times, a pin and a label
+     - ``FAIL`` with 134/0 drawing 3, 134/2 pin 1, 134/25 text 1
+   * - ``scripts/clock_report.tcl``
+     - constraints without clocks
+     - ``FAIL, no register clock pin has an arrival``
 
 The supply check also failed once on the real design: 9,372 supply pins of buffers added in global placement
 were unconnected, and ``global_connect`` was added to the hook that follows placement.

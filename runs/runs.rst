@@ -49,6 +49,30 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - not routed
      - 0.82
      - placement.rst
+   * - first full pass, ``make finish``, sign-off whole
+     - 84683b6
+     - GDS
+     - -2.660
+     - -747.4
+     - -0.308
+     - 0 (global route)
+     - 0 router, 29 drc (TopVia1)
+     - 1.034
+     - first_pass.rst
+   * - ECO round on the first pass, ``make eco``, sign-off without drc and lvs
+     - 708b7d8
+     - GDS
+     - -1.958
+     - -194.9
+     - -0.148
+     - 0 (global route)
+     - 0 router, drc not run
+     - not read
+     - first_pass.rst
+
+From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
+its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed
+standard-cell area without fill.
 
 Bench figures (``signoff run signoff/hailsham_mf.toml --only lock,design,bench``):
 
@@ -69,5 +93,6 @@ Bench figures (``signoff run signoff/hailsham_mf.toml --only lock,design,bench``
      - 330
 
 Coverage and mutants at f2016b8 (``--only coverage,mutants``): 99.4% of lines, 98.7% of branches, 27 of 30
-mutants over all modules and 16 of 20 in control logic caught. The survivors and what was done about them are in
+mutants over all modules and 16 of 20 in control logic caught. At 84683b6, in the whole sign-off run, coverage was
+99.43% of lines and 98.70% of branches and the mutants check passed with seven survivors. The survivors and what was done about them are in
 ``mutants.rst``.
