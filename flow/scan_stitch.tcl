@@ -3,7 +3,7 @@
 # lane 0, then the shared part, then lane 1, each walked in horizontal bands that alternate direction.
 # The order is cut into eight runs, so a chain leaves a part at most once. Every SCE pin goes on scan_en,
 # the head's SCD on scan_in[i] and the tail's Q, through a buffer, on scan_out[i], whose tie cell goes.
-# A chain never ends on a reset synchroniser's first stage. The chains are written to scan_chains.txt in
+# A chain ends on a flop with a reset that is not a reset synchroniser's first stage. The chains are written to scan_chains.txt in
 # the results folder for the shift simulation. Runs after global placement, so that the placement
 # repair buffers the new nets.
 namespace eval hmf_scan {
@@ -36,6 +36,32 @@ proc hmf_scan::order {insts band} {
 
 proc hmf_scan::is_first_stage {inst} {
   return [string match {*reset_sync.sync_q\[0\]*} [$inst getName]]
+}
+
+# A flop whose reset pin is held by a tie cell has no reset, and its Q is unknown after reset.
+proc hmf_scan::has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal] && [string match sg13g2_tie* [[[$it getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The tail drives scan_out, which must be known after reset in the functional mode: the last flop of the
+# chain with a reset, and not a synchroniser's first stage, moves to the end.
+proc hmf_scan::fix_tail {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {[has_reset $inst] && ![is_first_stage $inst]} {
+      return [concat [lreplace $chain $i $i] [list $inst]]
+    }
+  }
+  utl::error FLW 927 "A scan chain has no flop with a reset for its tail."
 }
 
 proc hmf_scan::pin {inst name} {
@@ -87,9 +113,7 @@ proc hmf_scan::stitch {} {
     set length [expr {$total / $chains + ($c < $total % $chains ? 1 : 0)}]
     set chain [lrange $all $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
-    if {[is_first_stage [lindex $chain end]]} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
+    set chain [fix_tail $chain]
 
     set in_net [$block findNet "scan_in\[$c\]"]
     set out_bterm [$block findBTerm "scan_out\[$c\]"]
