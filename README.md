@@ -37,7 +37,7 @@ except drc and lvs (`-D variant=eco`). The design is **not signed off**. The rec
 | IR drop at sustained power | 1.6% | pass | 0.56% (6.7 mV) at 74.8 mW |
 | idle and one-lane power (own check) | 15% and 60% | 8.8% and 53.2% | 9.3% and 53.4% |
 | routing, antenna | clean | clean | 4 antenna nets |
-| DRC | clean | 29 TopVia1 markers in the grid | not run |
+| DRC | clean | 29 TopVia1 markers in the grid; two of the extra decks had not ended after 2.5 hours | not run |
 | LVS | clean | pass | not run |
 | scan shift, eight chains (own check) | no bit lost | pass, 15,900 bits | pass |
 | no unknown control output after reset (own check) | none | scan_out unknown (chain tails without reset) | the same |
@@ -60,7 +60,8 @@ Every failing sign-off item of the whole run stands in `signoff/pending` with it
   miss; the rest, about 2 ns on the walker and macro-enable paths, needs the global-route repair to work with
   margins, or a register on those paths.
 - clocks: 16 walker registers in lane 0 see 0.9 ns of clock slew at the typical corner.
-- drc: 29 TopVia1 markers at the grid's vias between Metal5 and TopMetal1.
+- drc: 29 TopVia1 markers at the grid's vias between Metal5 and TopMetal1, from the decks that had ended. Two of the
+  sign-off command's extra decks were still running after 2.5 hours, so their result is not known.
 - record: no `runs/signoff.csv` yet.
 
 Found by the project's own checks, and open:
