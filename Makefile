@@ -75,7 +75,7 @@ ECO_OBJECTS := $(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/eco
 ECO_HASH = $(shell cat $(WORK_HOME)/inputs.sha flow/eco.tcl scripts/views.tcl scripts/corners.tcl | grep -v -E '^[[:space:]]*#' | sha256sum | cut -c1-32)
 ECO_VARS := HMF_ECO_FROM=$(RESULTS) HMF_ECO_SPEF_SLOW=$(ECO_OBJECTS)/spef/hailsham_mf_slow.spef \
   HMF_ECO_SPEF_FAST=$(ECO_OBJECTS)/spef/hailsham_mf_fast.spef HMF_ECO_SETUP_MARGIN=0.02 HMF_ECO_HOLD_MARGIN=0.02 \
-  HMF_ECO_SLEW_MARGIN=10 HMF_ECO_CAP_MARGIN=15 HMF_ECO_DELAY_BUFFER_NS=0.10
+  HMF_ECO_SLEW_MARGIN=10 HMF_ECO_CAP_MARGIN=15 HMF_ECO_DELAY_BUFFER_NS=0.10 HMF_ECO_CLOCK_SLEW_NS=0.15
 
 eco: finish
 	if [ "$$(cat $(ECO_RESULTS)/eco.sha 2>/dev/null)" != "$(ECO_HASH)" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
@@ -143,7 +143,8 @@ cell-count: flow-settings
 
 # HAND-OFF VIEWS
 # One openroad session for each view and corner. A corner's parasitics come before its SDC and timing model.
-FINAL ?= $(RESULTS)
+# The final layout is the ECO round's.
+FINAL ?= $(ECO_RESULTS)
 FINAL_DB = $(FINAL)/6_final.odb
 FINAL_GDS = $(FINAL)/6_final.gds
 HANDOFF := $(CURDIR)/build/handoff
@@ -186,9 +187,9 @@ power-ratios:
 	python3 scripts/power_ratios.py --netlist $(FINAL)/6_final.v --spef $(FINAL)/6_final.spef --jobs 3
 
 # SIGN-OFF
-# The flow from a clean checkout to the GDS, the sign-off command on it, the project's own checks and the
-# hand-off views. Every part runs; the target fails at the end if any failed.
-signoff: finish
+# The flow from a clean checkout to the GDS and the ECO round, the sign-off command on the ECO round's layout,
+# the project's own checks and the hand-off views. Every part runs; the target fails at the end if any failed.
+signoff: eco
 	status=0; \
 	signoff run signoff/hailsham_mf.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

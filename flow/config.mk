@@ -61,6 +61,9 @@ export PDN_TCL = $(HMF_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(HMF_ROOT)/flow/supply_pins.tcl
 export MAKE_TRACKS = $(HMF_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(HMF_ROOT)/flow/fastroute.tcl
+# Wire parasitics fitted to the sign-off extraction of the first full pass: the platform's values gave Metal5
+# a third of its extracted capacitance, so global-route repair left 275 pins over the load limit.
+export LAYER_PARASITICS_FILE = $(HMF_ROOT)/flow/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -78,8 +81,14 @@ export CTS_CLUSTER_SIZE = 8
 # Buffers every 100 um gave the root tree 13 levels and 2.3 ns to the first registers; every 250 um, 7 levels.
 export CTS_BUF_DISTANCE = 250
 export HOLD_SLACK_MARGIN = 0.05
+# Repair of slew and load keeps 20% under the limits, for the detours that detailed routing adds around the
+# macro rows (the first pass: clock and signal nets up to five times their bounding box).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HMF_ROOT)/flow/post_cts.tcl
+# Delay of one sg13g2_buf_16 in the BIST controller's clock delay chain, slow corner (flow/bist_clock.tcl).
+export HMF_BIST_DELAY_BUFFER_NS = 0.10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HMF_ROOT)/flow/global_route.tcl

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HMF_ECO_FROM)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HMF_ROOT)/flow/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 
@@ -28,6 +28,7 @@ hmf_eco_report before
 
 # SNAPSHOT
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -36,49 +37,49 @@ remove_fillers
 global_route -start_incremental
 
 # BIST CONTROLLER CLOCK
-# The BIST controller's gate shares the delay chain that the clock balance shortened for the register
-# block, so its registers come early in the BIST and shift modes. Delay buffers in front of its clock pin
-# bring their mean arrival back to the other registers' mean, read in the BIST mode at the slow corner.
+# The flow delays the BIST controller's clock after the tree (flow/bist_clock.tcl); with extracted wires the
+# same measure, in the BIST mode, adds what is still missing.
+source $::env(HMF_ROOT)/flow/bist_clock.tcl
 hmf_eco_mode constraints/bist.sdc
-set bist_pins {}
-set other_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match sg13g2_sdfrbpq* $cell]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
-    continue
-  }
-  if {[string match u_bist_ctrl.* [get_full_name $pin]]} {
-    lappend bist_pins $arrival
-  } else {
-    lappend other_pins $arrival
-  }
-}
-if {[llength $bist_pins] == 0 || [llength $other_pins] == 0} {
-  utl::error FLW 941 "ECO: no timed BIST controller registers in the BIST mode."
-}
-set bist_mean [expr {[tcl::mathop::+ {*}$bist_pins] / [llength $bist_pins]}]
-set other_mean [expr {[tcl::mathop::+ {*}$other_pins] / [llength $other_pins]}]
-set gate [$block findInst u_bist_ctrl.u_gate.u_cell]
-lassign [$gate getLocation] gate_x gate_y
-set dbu [$block getDbUnitsPerMicron]
-set count [expr {int(round(($other_mean - $bist_mean) / $::env(HMF_ECO_DELAY_BUFFER_NS)))}]
-puts [format "ECO: BIST controller registers at %.3f ns, others at %.3f ns, %d delay buffers added" \
-  $bist_mean $other_mean [expr {max(0, $count)}]]
-for {set i 0} {$i < $count} {incr i} {
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_bist_ctrl.u_gate.u_cell/CLK] \
-    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-    -buffer_name eco_bist_delay_$i -net_name eco_bist_clock_$i
-}
+hmf_bist_clock::delay $::env(HMF_ECO_DELAY_BUFFER_NS) eco_bist
 
 # ELECTRICAL
-# The functional constraints hold test_mode by case analysis, which leaves its net unbuffered.
+# The functional constraints hold test_mode by case analysis, so the flow's repairs after the tree leave its
+# net as placement buffered it: repair it here with the extracted wires, with the case lifted.
 hmf_eco_mode $::env(HMF_SDC_FILE)
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(HMF_ECO_SLEW_MARGIN) -cap_margin $::env(HMF_ECO_CAP_MARGIN) -verbose
+
+# CLOCK PIN SLEW
+# The tree builder hangs a few registers on tree nets whose pins lie on both sides of a macro row, and
+# detailed routing takes those nets around the row: in the first pass 16 register clock pins had up to 0.9 ns
+# of slew at the typical corner (limit 150 ps), up to 1.03 ns at the slow one. A buffer beside each such group
+# of sinks drives them over a short wire. The threshold is read at the slow corner, where the first pass's
+# pins over the typical limit all exceeded 0.21 ns.
+set slow_groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $::env(HMF_ECO_CLOCK_SLEW_NS)} {
+    dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {net pins} $slow_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  puts [format "ECO: clock net %s, %d sinks over %.3f ns of slew, buffered" $net $count $::env(HMF_ECO_CLOCK_SLEW_NS)]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_net_$index
+  incr index
+}
+puts "ECO: $index clock sink groups buffered"
 
 # The shift constraints cannot follow the functional ones in one session (OpenSTA keeps a port's delay
 # with a reference pin), so shift hold is not repaired here.
@@ -122,7 +123,8 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-if {[check_antennas]} {
+# Rerouted long nets can break the antenna rules again; one round left 4 nets in the first ECO.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

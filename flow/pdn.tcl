@@ -15,7 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {15.0 10.0} -spacings {2.0 2.0} \
   -core_offsets {1.0 1.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -spacing 33.8 \
+# The offset keeps every strap at least 1.7 um clear of each macro's east and west edges. At 13.6 one strap
+# straddled the east edge of each lane's first chain macro, where the Metal1-to-TopMetal1 stack of the rows
+# and the macro grid's Metal5-to-TopMetal1 array overlapped, and the kit's deck found 29 TopVia1 markers
+# (TV1.a, TV1.b) there.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 15.45 -spacing 33.8 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

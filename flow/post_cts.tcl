@@ -8,6 +8,11 @@ estimate_parasitics -placement
 
 # The tree builder's delay buffers put the register block 2.5 ns late; take them out first.
 source $::env(HMF_ROOT)/flow/clock_balance.tcl
+# The balance leaves the BIST controller early in the BIST and shift modes: delay its gate's clock, timed with
+# mbist_mode free so that the controller's registers are clocked.
+source $::env(HMF_ROOT)/flow/bist_clock.tcl
+unset_case_analysis [get_ports mbist_mode]
+hmf_bist_clock::delay $::env(HMF_BIST_DELAY_BUFFER_NS) bist
 # The port budgets follow the mean arrival, which the balance moved.
 read_sdc $::env(HMF_SDC_FILE)
 set_propagated_clock [all_clocks]
