@@ -3,7 +3,10 @@ Hailsham-MF design review
 
 The architecture was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R12 are the faults found then. Rows S1
-to S4 come from a second reading of the architecture against the requirements. Each
+to S4 come from a second reading of the architecture against the requirements. Rows C1
+to C5 come from a reading of the floorplan change that opened a 200 um routing
+channel in each window row, against the requirements, and are answered by the
+second full pass (*Runs*, second full pass). Each
 of them held for the architecture as first written and is fixed in *Hailsham-MF
 specification* and *Hailsham-MF interface*. Run names refer to the test plan in the
 specification.
@@ -142,3 +145,42 @@ specification.
      - The workload run uses an even number of blocks (eight), so the window covers
        whole periods.
      - workload run
+   * - C1
+     - Cells may be placed in the channel, and their pins take Metal2 tracks that
+       the about 460 crossing nets of a lane need. At 50% density the channel could
+       lose a hundred Metal2 tracks and overflow.
+     - serious
+     - None needed while global route shows no overflow: the crossing nets mostly
+       take Metal4, which is 85% free at the global-route adjustments. A partial
+       placement blockage in the channel is the fallback.
+     - second full pass, global route: no overflow on any layer, Metal2 at 32% and
+       Metal4 at 11%, wirelength 5.77 m against 6.53 m without the channel
+   * - C2
+     - Every crossing net enters the channel from a 170 um walker channel that
+       already carries the 96-bit chain read and the 128-bit copy A read, so the
+       horizontal tracks beside the opening could overflow.
+     - moderate
+     - None needed while global route shows no horizontal overflow there.
+     - second full pass, global route: no overflow on Metal3 or Metal5
+   * - C3
+     - The macros block Metal1, so the rows in the channel are separate 200 um
+       segments that only TopMetal1 straps with stacks down to Metal1 can feed.
+     - minor
+     - The TopMetal1 straps (75.6 um pitch per rail) cross every channel, two to
+       three of each rail.
+     - flow's supply check after legal placement (check_power_grid on both rails),
+       sign-off grid and IR drop
+   * - C4
+     - The plan gave 10 um between the window macros, while the macros' keep-outs
+       of 10 um each put them 20 um apart.
+     - minor
+     - Each macro has a 10 um keep-out, and the channel is measured between the
+       macros' edges.
+     - floorplan check in CI
+   * - C5
+     - Only the copy A row of the floorplan table stated the channel, so a script
+       written from the copy B row could close it.
+     - minor
+     - The copy B row states the channel too. Both rows are placed from the same
+       x positions by the floorplan script.
+     - floorplan check in CI, layout picture

@@ -351,7 +351,8 @@ From south to north:
      -
    * - lane 0 copy A row
      - 118.78
-     - ``u_win_a_even`` west of ``u_win_a_odd``, centred over ``u_chain1``
+     - ``u_win_a_even`` west of ``u_win_a_odd``, centred over ``u_chain1``, with a
+       200 um routing channel between them
      - R0, pins south
    * - gap
      - 10
@@ -359,7 +360,8 @@ From south to north:
      -
    * - lane 0 copy B row
      - 118.78
-     - ``u_win_b_even`` and ``u_win_b_odd``, back to back with copy A
+     - ``u_win_b_even`` and ``u_win_b_odd``, back to back with copy A, with the
+       same channel between them
      - MX, pins north
    * - centre
      - 430
@@ -565,7 +567,15 @@ The bands in the floorplan table add up to 2 x (219.77 + 170 + 118.78 + 10 +
 
 - The chain row is 402.61 + 3 x 685.49 = 2,459 um of macros, 2,489 um with 10 um
   between macros, so 316 um of the 2,805 um core width stay free at the east end.
-- A window row is 2 x 784.48 + 10 = 1,579 um wide.
+- A window row is 2 x 784.48 + 200 = 1,769 um wide. The window macros block Metal1 to
+  Metal4, and Metal5 runs east-west, so every net between a lane's walker channel and
+  the centre band crosses the window rows in the channel between the two macros of a
+  row or around the rows' ends. In the first full pass the macros stood 20 um apart (the
+  two keep-outs), and the 917 nets that crossed a window row were routed 2.4 times their
+  bounding box. Every macro has a 10 um keep-out, and the channel is measured between
+  the macros' edges. The 200 um channel holds about 500 vertical tracks on Metal2 and Metal4
+  at the global-route adjustments, against about 460 crossing nets in a lane. Cells may
+  be placed in it.
 - A lane's cells take about 0.28 mm2. A walker channel has about 0.48 mm2 of area and
   the centre 1.21 mm2, so the planned placement density in the channels stays below
   about 40%, which leaves room for the 128-bit capture buses (an estimate).

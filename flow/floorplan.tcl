@@ -16,6 +16,12 @@ set halo $::env(HMF_MACRO_HALO)
 set row_gap [expr {2 * $halo}]
 set walker_channel 180.0
 set back_to_back_gap 4.0
+# A channel between the two window macros of each row. The macros block Metal1 to Metal4 and Metal5 runs
+# east-west, so every net between a lane's walker channel and the centre band crosses a window row in this
+# channel or around the row's ends. With only the two keep-outs (20 um) between them in the first pass, the
+# 917 nets that crossed a window row were routed 2.4 times their bounding box, the longest 2.5 mm for a span
+# of 0.5 mm. 200 um holds about 500 vertical tracks on Metal2 and Metal4 at the global-route adjustments.
+set window_channel 200.0
 set centre_min 300.0
 
 proc snap {value grid} {
@@ -59,9 +65,9 @@ foreach name {u_head u_chain0 u_chain1 u_chain2} {
 set chain_row_east [expr {$x - $row_gap}]
 
 lassign [macro_size [find_macro "*u_lane0*u_win_a_even*"]] window_width window_height
-set window_row_width [expr {2 * $window_width + $row_gap}]
+set window_row_width [expr {2 * $window_width + $window_channel}]
 set window_x0 [snap [expr {$chain1_centre - $window_row_width / 2.0}] 0.48]
-set window_x1 [snap [expr {$window_x0 + $window_width + $row_gap}] 0.48]
+set window_x1 [snap [expr {$window_x0 + $window_width + $window_channel}] 0.48]
 set copy_a_y [expr {$core_y0 + $chain_height + $walker_channel}]
 set copy_b_y [expr {$copy_a_y + $window_height + $back_to_back_gap}]
 lappend placements [list u_win_a_even $window_x0 $copy_a_y R0 $window_width $window_height]
