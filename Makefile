@@ -101,7 +101,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-constraints check-floorplan placed-timing
 
 # The checks read the flow's own settings, written out as Tcl.
-FLOW_SETTINGS := CORNERS PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESULTS_DIR \
+FLOW_SETTINGS := CORNERS PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESULTS_DIR \
   HMF_UTILIZATION HMF_ASPECT HMF_CORE_MARGIN HMF_CELL_GROWTH HMF_MACRO_HALO HMF_ROOT VERILOG_FILES LIB_FILES
 FLOW_ENV := $(OBJECTS)/flow_settings.tcl
 
@@ -119,10 +119,7 @@ check-floorplan: flow-settings
 	HMF_SETTINGS=$(FLOW_ENV) HMF_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
 placed-timing: flow-settings
-	for corner in slow fast; do \
-	  HMF_SETTINGS=$(FLOW_ENV) HMF_DB=$(PLACED) HMF_CORNER=$$corner HMF_REPORT=$(REPORTS)/placed_timing_$$corner.rpt \
-	    $(OPENROAD) scripts/placed_timing.tcl || exit 1; \
-	done
+	HMF_SETTINGS=$(FLOW_ENV) HMF_DB=$(PLACED) HMF_REPORT=$(REPORTS)/placed_timing.rpt $(OPENROAD) scripts/placed_timing.tcl
 
 # PICTURE OF THE PLACED DESIGN
 IMAGE ?= $(WORK_HOME)/hailsham_mf_placed.png
@@ -189,9 +186,12 @@ power-ratios:
 # SIGN-OFF
 # The flow from a clean checkout to the GDS and the ECO round, the sign-off command on the ECO round's layout,
 # the project's own checks and the hand-off views. Every part runs; the target fails at the end if any failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: eco
 	status=0; \
-	signoff run signoff/hailsham_mf.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/hailsham_mf.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -30,7 +30,9 @@ fail. The lines are the checks' own output.
      - ``Floorplan check: FAIL: u_lane0 u_win_a_even pins face north (MX), wanted south`` and six more
    * - ``scripts/placed_timing.tcl``
      - period cut to 7 ns
-     - ``Placed timing: FAIL, setup -1.722 ns is below the placement target -0.43 ns.``
+     - ``Placed timing: FAIL, setup -1.722 ns is below the placement target -0.43 ns.`` Again with the
+       fitted wire values and both corners in one session (commit after 05f1d76): ``Placed timing: FAIL, setup
+       -1.886 ns is below the placement target -0.43 ns.``
    * - ``scripts/count_cells.py``
      - an RTL file with a syntax error
      - ``count_cells: yosys failed`` (exit 1)
