@@ -557,7 +557,9 @@ against the 0.72 mm2 planned. At 53% the core then needs (1.826 + 1.034) / 0.53 
 flow sizes the die from the synthesis area with an allowance for scan, tie cells, the
 tree and repair, and gave a die of 3,038.40 x 1,897.56 um with a core of 2,970.40 x
 1,829.56 um (5.434 mm2, 34 um between core and die). That layout is at 52.6%, so the
-outline of 3,038.40 x 1,897.56 um is the one that we propose for the limits.
+outline of 3,038.40 x 1,897.56 um is the one that we propose for the limits. The second
+full pass, with the window-row channel, has 62,548 standard cells of 1.024 mm2 after its ECO
+round, at 52.45% of the same core.
 
 Bands
 ~~~~~

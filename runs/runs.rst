@@ -69,6 +69,36 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router, drc not run
      - not read
      - first_pass.rst
+   * - second pass without the window-row channel, fitted wire values (stopped after global route)
+     - a2f2d89
+     - global route
+     - -1.846 (flow's estimate)
+     - -103.4 (flow's estimate)
+     - not read
+     - 0 (global route)
+     - not routed
+     - not read
+     - second_pass.rst
+   * - second full pass, 200 um window-row channel, ``make finish``
+     - 05f1d76
+     - GDS
+     - -0.070 (ECO script's extraction)
+     - -0.100
+     - -0.601
+     - 0 (global route)
+     - 0 router
+     - not read
+     - second_pass.rst
+   * - ECO round on the second pass, ``make signoff`` whole
+     - e76569c
+     - GDS
+     - -0.013
+     - -0.025
+     - -0.068 (shift and BIST -0.099)
+     - 0 (global route)
+     - 0 router, 0 drc (main rules)
+     - 1.024
+     - second_pass.rst
 
 From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
 its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed
