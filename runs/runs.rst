@@ -89,7 +89,7 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router
      - not read
      - second_pass.rst
-   * - ECO round on the second pass, ``make signoff`` whole
+   * - ECO round on the second pass, ``make signoff`` whole (SIGNOFF OPEN at 3895b3f)
      - e76569c
      - GDS
      - -0.013

@@ -146,7 +146,16 @@ checks and the views. The run ended:
 The four failed checks failed only on their rows in ``signoff/pending``, which no longer matched a failure
 (``nothing fails under the pending row``): the retimed list by register closed rtl, the grid's new strap offset
 closed drc, the channel and the ECO round's clock-pin buffers closed clocks, and ``--record`` wrote
-``runs/signoff.csv``. Those rows are removed. The BIST controller's registers in the shift and BIST modes are the
+``runs/signoff.csv``. Those rows are removed, and ``make signoff`` ran whole again at commit 3895b3f:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1412 s
+    PASS  lvs          12 of 12 items passed, 1915 s
+    PASS  drc          3 of 3 items passed, 2107 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF OPEN hailsham_mf (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+ The BIST controller's registers in the shift and BIST modes are the
 hold paths that the ECO round cannot see, and the two setup paths miss by 13 ps.
 
 .. list-table::

@@ -19,7 +19,7 @@ The RTL is frozen at commit a8481ea. The second full pass took it from synthesis
 routing channel in each window row and wire parasitics fitted to the sign-off extraction (`runs/second_pass.rst`).
 `make signoff SIGNOFF_ARGS=--record` then ran whole at commit e76569c: the flow (its results were current), the
 ECO round, `signoff run signoff/hailsham_mf.toml` on the ECO round's layout, the project's own checks and the
-hand-off views. The sign-off run ended SIGNOFF FAIL: its only failures were four rows of `signoff/pending` that no longer failed (rtl, drc, clocks, record), and slack and electrical stayed open. Those rows are removed, so the pending list now holds slack and electrical alone. The design is **not signed off**.
+hand-off views. The sign-off run ended SIGNOFF FAIL: its only failures were four rows of `signoff/pending` that no longer failed (rtl, drc, clocks, record), and slack and electrical stayed open. Those rows were removed, and `make signoff` ran whole again at commit 3895b3f: SIGNOFF OPEN, 28 checks passed, slack and electrical open and listed in `signoff/pending`, and every own check passed. The design is **not signed off**.
 
 | target | limit | first pass, routed (84683b6) | second pass after the ECO round (e76569c) |
 |---|---|---|---|
@@ -33,7 +33,7 @@ hand-off views. The sign-off run ended SIGNOFF FAIL: its only failures were four
 | hold, fast corner, func | no negative slack | -0.31 ns, 233 endpoints | -0.068 ns, 25 endpoints |
 | hold, shift and BIST | no negative slack | -0.93 ns (slow), output hold -0.65 ns | -0.099 ns (fast), 35 endpoints |
 | slew and load | Liberty and SDC limits | 860 and 275 pins over (slow) | 3 SRAM pins at 0.600 ns against 0.595 ns |
-| buffer at each switching port | every port | test_mode unbuffered | 4 ports without a buffer |
+| buffer at each switching port | every port | pass | 4 ports without a buffer |
 | clock pin slew, typical | 150 ps | 931 ps on 16 pins | pass |
 | port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | 1.34 ns (BIST) | pass |
 | IR drop at sustained power | 1.6% | pass | 0.52% (6.3 mV) |
