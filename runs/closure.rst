@@ -154,11 +154,50 @@ Every own check of that ``make signoff`` passed: clock summary, utilization (52.
 bits), the four-state run, power ratios (9.3% and 53.3%), IR drop at 1.25 times the workload power (0.65% VDD,
 0.69% VSS), the BIST fault test (8 cases) and the stricter antenna deck (no gate over 200).
 
-This is not yet the run from a clean checkout that closure asks for. What stands in for it: a clean clone of commit
-9fb3c50 with an empty build folder rebuilt the flow's layout (``base/6_final.def``, ``6_final.v``,
-``1_2_yosys.v``, ``scan_chains.txt``) and the first ECO round (``eco1/6_final.def``, ``6_final.v``, ``6_1_fill.sdc``
-and every step's database) byte for byte equal to the cached ones, in 61 minutes for the flow; the run was then
-stopped to free the cores. ``eco2``, ``eco3`` and ``eco`` were not rebuilt from a clean checkout.
+That run reused cached stages. The run from a clean checkout follows (*Release run*).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran once from a clean clone of commit 483b462 with an empty build folder,
+on eight threads (06:26 to 11:48, 5 hours 22 minutes). Its stages took:
+
+- the flow from synthesis to the GDS (``base``): 66 minutes;
+- the ECO rounds ``eco1``, ``eco2``, ``eco3`` and ``eco``: 58, 54, 59 and 35 minutes;
+- ``signoff run`` (34 minutes) with the own checks beside it (40 minutes, nearly all of it the stricter antenna
+  deck on one thread);
+- the hand-off views and their manifest: 10 minutes.
+
+The sign-off run ended ``SIGNOFF PASS hailsham_mf: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`` (record is not applicable in a run that records), and every own check passed: clock summary (9 reports),
+utilization, TopMetal2, scan shift (8 chains, 15,900 bits), the four-state run, power ratios (9.3% and 53.3%), IR
+drop (0.65% VDD, 0.69% VSS), the BIST fault test (8 cases) and the stricter antenna deck (0 gates over 200). The
+manifest names commit 483b4621e5de with a clean tree: ``--record`` wrote ``runs/signoff.csv`` unchanged. ``signoff
+run signoff/hailsham_mf.toml --release --out build/signoff/release -j 4`` on the same build folder, started once
+the last ECO round had ended, gave ``SIGNOFF PASS hailsham_mf: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, record included.
+
+Determinism. The files of that run were compared byte for byte with those of the run at 0247a40 (the same scripts,
+constraints and RTL; 483b462 changed only records):
+
+- every file in the results folders of ``base``, ``eco1``, ``eco2``, ``eco3`` and ``eco`` (the step databases,
+  ``6_final.odb``, ``6_final.def``, ``6_final.v``, the SDC files, ``eco.sha``, the ECO snapshots and summaries) was
+  equal, except ``base/5_1_grt.odb``, which differs in its bytes from run to run while the databases after it are
+  equal, and the SPEF files, which differ in their ``*DATE`` line alone;
+- the GDS files (``eco/6_final.gds`` and the hand-off copy) hold the same records, apart from the dates in their
+  library and structure headers (11,472,688 records read and compared);
+- in ``build/handoff/``: the LEF, both netlists, the three Liberty models, the three SDCs, the activity files and
+  the IR source files were equal; the SPEF files differ in their date, and the power and IR reports in the paths
+  they name;
+- sign-off's ``report.json``: all 119 figures were equal but the RTL simulation time (7.704 s against 7.708 s),
+  and all 356 items had the same status and text once paths were taken out; ``runs/signoff.csv`` was written
+  unchanged.
+
+An earlier clean run at 483b462 (started in an empty build folder, stopped while the third ECO round wrote its
+GDS, then started again with ``make signoff``, which redid that round from its hashes) also ended SIGNOFF PASS (28
+checks passed; lock and record not applicable there, since the locked limits were not found beside that clone
+and the run recorded its figures) with every own check passing. Its hand-off views and activity files were equal
+to those of the run at 0247a40 in the same way. It is not the release run, since it was started twice.
 
 Functional setup at the slow corner
 -----------------------------------

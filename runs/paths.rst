@@ -4,7 +4,8 @@ Worst paths by mode
 From the whole ``make signoff`` run on the fourth ECO round's layout (ECO scripts and sign-off at commit 0247a40,
 SIGNOFF PASS), read from the sign-off run's report (``report.json``, items ``setup/MODE/CORNER`` and
 ``hold/MODE/CORNER``) and its ``timing/MODE/CORNER/hold.rpt``: the path of least slack in each, setup at the slow
-corner and hold at the fast and typical corners.
+corner and hold at the fast and typical corners. The release run at commit 483b462, from a clean checkout, gave
+the same text for every item of its report (paths in file names aside), so these paths are also release 1.0's.
 
 ::
 

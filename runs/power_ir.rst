@@ -161,7 +161,8 @@ Final layout of the third pass
 
 The same script runs inside ``make signoff`` (``make own-checks``), on the final layout of each whole run, and
 writes its reports and activity files to ``build/handoff/power/``. On the fourth ECO round's layout (``make
-signoff`` at commit 0247a40, SIGNOFF PASS), every one of the 63,679 nets got activity:
+signoff`` at commit 0247a40, SIGNOFF PASS), every one of the 63,679 nets got activity (the release run at commit
+483b462, from a clean checkout, printed the same lines, and its IR reports held the same figures):
 
 ::
 

@@ -153,6 +153,17 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router, 0 drc (main rules)
      - 1.035
      - closure.rst
+   * - release 1.0: ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout, empty build folder (SIGNOFF
+       PASS, every own check passed; ``--release`` SIGNOFF PASS; every layout file equal to the run at 0247a40)
+     - 483b462
+     - GDS
+     - +0.063
+     - 0
+     - +0.036 (fast, every mode)
+     - 0 (global route)
+     - 0 router, 0 drc (main rules)
+     - 1.035
+     - closure.rst
 
 From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
 its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed

@@ -7,13 +7,23 @@ block per input block, in input order, on a second 64-bit AXI4-Stream. It is one
 
 <img src="runs/routed.png" alt="routed layout" width="480">
 
-The picture is the flow's own view of the routed layout after the fourth ECO round (flow commit 1b7cdd5, ECO
-scripts and sign-off at commit 0247a40), written by its final report.
+The picture is the flow's own view of the routed layout of release 1.0 (flow commit 1b7cdd5, four ECO rounds),
+written by its final report in the release run at commit 483b462.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the integration note is
 `doc/integration.rst`, and the design review is `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
+
+**Release 1.0 is commit 483b462.** One `make signoff SIGNOFF_ARGS=--record` ran from a clean clone of that commit
+with an empty build folder (5 hours 22 minutes on eight threads) and ended **SIGNOFF PASS** (29 checks passed;
+frozen, rebuilt, levels, faults and record not applicable), with every own check passing and the hand-off views,
+power and IR reports and activity files written to `build/handoff/` by that run (manifest: commit 483b4621e5de,
+clean tree). `signoff run signoff/hailsham_mf.toml --release` on the same build folder ended **SIGNOFF PASS** as
+well (30 checks passed, record included). `signoff/pending` is empty. The run's figures equal those of the earlier
+whole run at 0247a40 that `runs/signoff.csv` held, and it rebuilt that run's layout: the final database, DEF,
+netlists, constraints and views byte for byte, the GDS and SPEF apart from their dates (`runs/closure.rst`, section
+Release run). The git tag `release-1.0` marks the commit.
 
 The RTL is frozen at commit a8481ea. The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -24,17 +34,10 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 2c4903e (two rounds): SIGNOFF FAIL, 362 nets left unrouted by the ECO, and setup.
 - at bed0783 (two rounds): SIGNOFF FAIL on slack (hold -0.063 ns) and electrical.
 - at 9fb3c50 (three rounds): SIGNOFF FAIL on electrical alone (one buffer at 324.6 fF against 300); slack passed.
-- at 0247a40 (four rounds), the final run: **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults
-  and record not applicable), and every own check passed. `signoff/pending` is empty.
+- at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
+- at 483b462, from a clean checkout: the release run above.
 
-That run reused the cached flow and first three ECO rounds, whose input hashes matched. It is not the run from a
-clean checkout that release 1.0 needs, so **release 1.0 is not declared**. A clean clone of 9fb3c50 with an empty
-build folder rebuilt the flow's layout and the first ECO round byte for byte equal to the cached ones; the later
-rounds were not rebuilt from a clean checkout. The hand-off views of the final run were written and checked, with
-their manifest, into `build/handoff/`; the manifest flags the tree as dirty, since the records and documents were
-being written while the run went on (no script, constraint or RTL file had changed).
-
-| target | limit | second pass (e76569c) | third pass, final whole run (0247a40) |
+| target | limit | second pass (e76569c) | release 1.0, run from a clean checkout (483b462) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass | pass (bench, gatesim) |
@@ -65,14 +68,13 @@ being written while the run went on (no script, constraint or RTL file had chang
 | nothing on TopMetal2 (own check) | none | none | none |
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2 | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um |
 
-Figures of the third pass come from the final whole run (`runs/signoff.csv`, `runs/closure.rst`,
-`runs/paths.rst`); those of the second pass from the run at e76569c.
+Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
+`runs/paths.rst`, `runs/power_ir.rst`); those of the second pass from the run at e76569c.
 
 ## Open items
 
-- Release 1.0: a whole `make signoff` from a clean checkout (empty build/) at the final scripts has not been run.
-  It takes about 5.5 hours on eight threads (flow about 61 minutes, four ECO rounds of 35 to 60 minutes, sign-off
-  with the own checks and views about an hour).
+These weaknesses stand in release 1.0; none of them fails a sign-off check or an own check.
+
 - Clock tree (closure class 6): the spread over the core registers is 1.31 ns at the slow corner, and
   `u_lane0.u_win_b_odd` is clocked 0.72 ns after the mean of its fan-in registers. Hold repair on the data paths
   covers it; the tree was not rebuilt. The two lane gates' clock pins are at 0.35 ns of slew at the slow corner
@@ -102,8 +104,8 @@ through placement with its checks (unconstrained endpoints, constraints that mat
 unconnected supplies, the floorplan and scan targets), and `signoff run --early` on the placed database. Outputs go to
 `build/`. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds the layout from a clean checkout to the GDS (about 75 minutes on eight threads), runs four
-ECO rounds on it (`make eco1`, `make eco2`, `make eco3`, `make eco`, 45 to 60 minutes each; the third puts
+`make signoff` builds the layout from a clean checkout to the GDS (about 66 minutes on eight threads), runs four
+ECO rounds on it (`make eco1`, `make eco2`, `make eco3`, `make eco`, 35 to 60 minutes each; the third puts
 antenna diodes beside SRAM inputs first, and the last sizes up drivers over a load or slew limit first), runs `signoff
 run signoff/hailsham_mf.toml` on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, utilization, TopMetal2, scan shift, the
