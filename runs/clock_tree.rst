@@ -74,3 +74,290 @@ Still open:
 - The BIST controller's registers are not timed in the functional mode (its gate is closed by case analysis), so
   the balance cannot measure them; they move with the divider's gate, which shares the chain.
 - The tree command's ``-buf_list`` and ``-balance_levels`` options changed nothing in these builds.
+
+Release 1.0
+-----------
+
+We recorded the clock tree of release 1.0 (commit 483b462) from the databases of the release run (*Closure*,
+section *Release run*): ``base/4_cts.odb``, written after the tree builder and ``flow/post_cts.tcl``, and
+``eco/6_final.odb``, the final layout after the four ECO rounds. ``scripts/clock_tree_record.tcl`` reads one
+database at one corner the way the clock report does, with ``constraints/func.sdc`` and propagated clocks. It
+takes placement parasitics for ``4_cts.odb`` and OpenRCX parasitics scaled to the corner for the routed database.
+The clock nets are traced from port ``clk`` through buffers and the gates' CLK to GCLK arcs, and every clock pin
+goes to its unit and to the innermost gate of its own unit. ``scripts/clock_tree_counts.tcl`` compares the
+instance sets of the databases stage by stage. The figures below were made by these commands, run from the
+repository root with ``results`` set to the release run's ``build/flow/results/ihp-sg13g2/hailsham_mf``:
+
+::
+
+    HMF_DB=$results/base/4_cts.odb HMF_CORNER=slow HMF_REPORT=clock_tree_4_cts_slow.txt \
+      openroad -exit -no_init -no_splash -threads 2 scripts/clock_tree_record.tcl
+    for corner in slow typ fast; do
+      HMF_DB=$results/eco/6_final.odb HMF_CORNER=$corner HMF_REPORT=clock_tree_eco_$corner.txt \
+        openroad -exit -no_init -no_splash -threads 2 scripts/clock_tree_record.tcl
+    done
+    HMF_DBS="$results/base/3_place.odb $results/base/4_cts.odb $results/base/5_1_grt.odb $results/base/6_final.odb
+      $results/eco1/6_final.odb $results/eco2/6_final.odb $results/eco3/6_final.odb $results/eco/6_final.odb" \
+      HMF_REPORT=clock_tree_counts.txt openroad -exit -no_init -no_splash -threads 2 scripts/clock_tree_counts.tcl
+
+Two sessions ran at a time on two threads each. A record took about half a minute on ``4_cts.odb`` and under two
+minutes on ``eco/6_final.odb`` with its extraction, and each ended ``Clock tree record: PASS``. The counts took
+about a minute for the eight databases. With ``HMF_DB`` naming a database that does not exist, the record stopped
+before reading anything, with exit status 1 and
+
+::
+
+    Clock tree record: database .../no_such_database.odb is missing or unreadable
+
+A file that is not a database and an unknown corner stop it the same way, and the counting script fails in the
+same way on a missing database.
+
+The record agrees with the release run's clock report. At the slow corner the register rows of each lane in the
+table below average 3.731 and 3.734 ns over 3,093 registers, the merger reads 3.166 ns, the register block 3.179 ns over its 34 pins and
+the shared registers 3.620 ns, as in the report's functional mode. The BIST controller is read with
+``mbist_mode`` free, as ``flow/post_cts.tcl`` times it, since the functional constraints stop its clock at its
+gate. Its 3.690 ns is the report's figure in the shift and BIST modes.
+
+Insertion delay by group
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mean late arrival in ns at the clock pins. The macro rows hold the A_CLK and B_CLK pins, the macro BIST rows the
+A_BIST_CLK and B_BIST_CLK pins, which the clock report leaves out. Ungated registers of a lane are clocked from
+the tree on port ``clk`` without any gate, and the register block's ungated register (``request_q``) is behind the
+divider's gate alone. The first column is ``4_cts.odb``, the others ``eco/6_final.odb``.
+
+================  ====  ====================  ==========  =====  ===============  =====  =====
+group             pins  gates above           4_cts slow  slow   slow min to max  typ    fast
+================  ====  ====================  ==========  =====  ===============  =====  =====
+lane0 ungated     30    none                  3.352       3.310  3.270 to 3.533   2.093  1.422
+lane0 hash        261   lane > hash           3.626       3.791  3.657 to 3.908   2.413  1.603
+lane0 walk        2035  lane > walk           3.514       3.696  3.525 to 3.963   2.349  1.550
+lane0 run         55    lane > run            3.566       4.016  4.000 to 4.029   2.550  1.687
+lane0 drain       200   lane > drain          3.793       3.925  3.900 to 3.960   2.509  1.672
+lane0 collar      512   lane > collar         3.831       3.759  3.365 to 4.330   2.411  1.599
+lane0 macros      12    lane                  3.730       3.800  3.510 to 4.321   2.407  1.612
+lane0 macro BIST  12    lane                  3.755       3.842  3.647 to 4.321   2.432  1.629
+lane1 ungated     30    none                  3.343       3.319  3.289 to 3.537   2.097  1.424
+lane1 hash        261   lane > hash           3.495       3.791  3.627 to 3.933   2.417  1.607
+lane1 walk        2035  lane > walk           3.677       3.769  3.561 to 4.044   2.386  1.571
+lane1 run         55    lane > run            3.549       4.071  4.066 to 4.075   2.595  1.724
+lane1 drain       200   lane > drain          3.689       3.971  3.947 to 4.215   2.540  1.691
+lane1 collar      512   lane > collar         3.430       3.461  3.257 to 3.655   2.203  1.457
+lane1 macros      12    lane                  3.644       3.817  3.629 to 4.009   2.416  1.618
+lane1 macro BIST  12    lane                  3.709       3.959  3.634 to 5.089   2.512  1.686
+u_distributor     97    none                  3.365       3.313  3.240 to 3.678   2.096  1.425
+u_merger          797   merger                3.501       3.166  3.023 to 3.213   1.999  1.353
+u_regs            33    clock_divider > regs  3.524       3.180  3.168 to 3.189   2.040  1.384
+u_regs ungated    1     clock_divider         3.490       3.142  3.142 to 3.142   2.011  1.374
+u_bist_ctrl       52    bist_ctrl             3.443       3.690  3.677 to 3.705   2.359  1.613
+shared            6     none                  3.595       3.620  3.436 to 3.677   2.299  1.558
+================  ====  ====================  ==========  =====  ===============  =====  =====
+
+Where the delay builds up at the slow corner on ``eco/6_final.odb``, from the mean arrival at each stage: up to
+the CLK pin of the first gate, inside the gates (CLK to GCLK, both gates for a unit of a lane), from the lane
+gate's GCLK to the unit gate's CLK, and from the innermost GCLK to the pins. The last two columns give the mean
+number of buffers above the first gate, between the gates and below the innermost gate, and how many of them are
+delay buffers.
+
+================  =======  ========  =======  =====  ========  =============
+group             to gate  in gates  between  below  buffers   delay buffers
+================  =======  ========  =======  =====  ========  =============
+lane0 ungated     -        -         -        -      26/0/0    18/0/0
+lane0 hash        1.192    0.535     1.297    0.767  4/9/5     0/4/0
+lane0 walk        1.192    0.546     0.880    1.078  4/5/7     0/0/0
+lane0 run         1.192    0.534     1.942    0.348  4/13/2    0/8/0
+lane0 drain       1.192    0.543     1.650    0.539  4/12/3    0/7/0
+lane0 collar      1.192    0.563     0.622    1.381  4/4/7     0/0/0
+lane0 macros      1.192    0.326     -        2.281  4/0/19    0/0/14
+lane1 ungated     -        -         -        -      26/0/0    18/0/0
+lane1 hash        1.202    0.539     1.292    0.758  4/9/5     0/4/0
+lane1 walk        1.202    0.661     0.756    1.150  4/5/7     0/1/0
+lane1 run         1.202    0.584     1.944    0.341  4/13/2    0/9/0
+lane1 drain       1.202    0.548     1.672    0.548  4/12/3    0/7/0
+lane1 collar      1.202    0.553     0.605    1.101  4/4/7     0/0/0
+lane1 macros      1.202    0.329     -        2.286  4/0/19.3  0/0/14.3
+u_distributor     -        -         -        -      26.1/0/0  18/0/0
+u_merger          2.191    0.203     -        0.772  17/0/5    15/0/0
+u_regs            2.030    0.507     0.304    0.340  15/2/2    12/0/0
+u_bist_ctrl       3.059    0.228     -        0.403  25/0/2    23/0/0
+shared            -        -         -        -      26.8/0/0  18/0/0
+================  =======  ========  =======  =====  ========  =============
+
+The same split at the typical and fast corners (``eco/6_final.odb``):
+
+================  ===========  ========  =======  =====  ============  ========  =======  =====
+group             typ to gate  in gates  between  below  fast to gate  in gates  between  below
+================  ===========  ========  =======  =====  ============  ========  =======  =====
+lane0 hash        0.759        0.339     0.829    0.486  0.494         0.223     0.560    0.325
+lane0 walk        0.759        0.345     0.562    0.683  0.494         0.226     0.372    0.457
+lane0 run         0.759        0.339     1.230    0.222  0.494         0.223     0.823    0.147
+lane0 drain       0.759        0.344     1.054    0.352  0.494         0.226     0.716    0.237
+lane0 collar      0.759        0.356     0.395    0.901  0.494         0.231     0.263    0.610
+lane0 macros      0.759        0.203     -        1.445  0.494         0.130     -        0.988
+lane1 hash        0.767        0.342     0.826    0.482  0.500         0.225     0.558    0.323
+lane1 walk        0.767        0.410     0.479    0.730  0.500         0.261     0.320    0.490
+lane1 run         0.767        0.371     1.240    0.217  0.500         0.239     0.842    0.143
+lane1 drain       0.767        0.347     1.070    0.356  0.500         0.228     0.725    0.238
+lane1 collar      0.767        0.350     0.384    0.703  0.500         0.229     0.256    0.472
+lane1 macros      0.767        0.205     -        1.444  0.500         0.132     -        0.987
+u_merger          1.373        0.133     -        0.493  0.930         0.091     -        0.331
+u_regs            1.300        0.331     0.192    0.217  0.889         0.225     0.127    0.143
+u_bist_ctrl       1.952        0.147     -        0.260  1.344         0.099     -        0.171
+================  ===========  ========  =======  =====  ============  ========  =======  =====
+
+What we read from these tables:
+
+- The lanes' units reach their lane gate 1.19 to 1.20 ns after the edge at port ``clk``, through four buffers.
+  Two of them are ECO clock buffers that the first and second rounds placed in front of both lane gates. On
+  ``4_cts.odb``, before them, the lane gates came at 1.06 to 1.14 ns through two buffers.
+- Each gate cell (``sg13g2_slgcp_1``) takes 0.20 to 0.33 ns at the slow corner, and a unit of a lane passes two.
+- The units are balanced between the lane gate and the unit gate. Run waits 1.94 ns there behind 8 or 9 delay
+  buffers, drain 1.65 to 1.67 ns behind 7, hash 1.29 to 1.30 ns behind 4, and walk and collar, whose own trees
+  are the deepest, 0.61 to 0.88 ns.
+- The macros are 2.28 to 2.29 ns below the lane gate, through about 19 buffers of which 14 are delay buffers. The
+  BIST clock pin ``u_lane1.u_win_b_odd.u_macro/A_BIST_CLK`` arrives at 5.09 ns, behind six delay buffers and its
+  own macro clock buffer (``macro_clock_22``).
+- The merger, the register block and the BIST controller wait 2.19, 2.03 and 3.06 ns for their first gate, behind
+  15, 12 and 23 delay buffers, and then take 0.98, 1.15 and 0.63 ns through their gates and subtrees.
+- The ungated registers (the distributor, 30 in each lane and the shared ones) take their whole 3.31 to 3.62 ns
+  in the tree on port ``clk``, 18 of their 26 to 27 buffers being delay buffers at its top.
+- Lane 0's collar has the widest spread, 0.97 ns at the slow corner (1.20 ns on ``4_cts.odb``). Seven of its
+  tree buffers and one dummy load are placed between y 971 and 1,557 um, in lane 1's half of the die, while every
+  clock pin below the collar gate lies between y 270 and 935 um.
+
+Buffers that only add delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record lists the tree builder's delay buffers, the BIST delay buffers of the flow and of the ECO, the ECO's
+clock buffers and every clock buffer that drives exactly one load, each with its master, its own delay, the
+groups below it and its position. A buffer is ahead of the gates when it has no gate above it and a gate below
+it, so that it switches while the gates are closed. One on the ungated tree has no gate above or below and
+switches always. By kind and position on ``eco/6_final.odb`` (every delay buffer is ``sg13g2_buf_16``, every ECO
+clock buffer and macro clock buffer ``sg13g2_buf_8``):
+
+=================================  =====  =======  =======  ======
+kind                               ahead  ungated  between  behind
+=================================  =====  =======  =======  ======
+tree delay buffers                 28     18       38       110
+flow BIST delay buffers            4      0        0        0
+ECO BIST delay buffers             6      0        0        0
+ECO clock buffers                  3      4        6        14
+tree buffers with one load         0      5        6        15
+macro clock buffers with one load  0      0        0        9
+=================================  =====  =======  =======  ======
+
+The tree delay buffers sit in the same places on ``4_cts.odb`` (28, 18, 38 and 110), and so do the 4 flow BIST
+delay buffers. It has 3, 6 and 15 tree buffers with one load on the ungated tree, between the gates and behind
+them, and the same 9 macro clock buffers. While every gate is closed, the 41 delay and ECO buffers ahead of the
+gates and the 22 on the ungated tree still switch. The longest chains of
+buffers with one load each, from the record at the slow corner:
+
+::
+
+    chain 1   19  delaybuf_217_core_clk .. clkbuf_regs_0_core_clk  (18 tree delay, 1 tree)    2.246  ungated,
+                  above none  serves u_distributor 97, lane0 ungated 30, lane1 ungated 30, 1 more
+    chain 2   15  delaybuf_166_core_clk .. delaybuf_180_core_clk  (15 tree delay)    1.660  ahead, above none
+                  serves u_merger 797
+    chain 3   12  delaybuf_181_core_clk .. delaybuf_192_core_clk  (12 tree delay)    1.225  ahead, above none
+                  serves u_bist_ctrl 52, u_regs 33, u_regs ungated 1
+    chain 4   12  delaybuf_122_core_clk .. delaybuf_133_core_clk  (12 tree delay)    1.247  behind, above lane
+                  serves lane1 macros 2, lane1 macro BIST 1
+    chain 7   11  delaybuf_0_core_clk .. eco_bist_delay_034530  (1 tree delay, 4 flow BIST delay, 6 ECO BIST delay)
+                  1.230  ahead, above none  serves u_bist_ctrl 52
+    chain 10   7  delaybuf_17_core_clk .. delaybuf_23_core_clk  (7 tree delay)    0.958  between, above lane
+                  serves lane0 run 55, lane0 macros 1, lane0 macro BIST 1
+
+Behind the lane gates, 12 chains of 4 to 12 delay buffers lead to macros alone, and chains of 7 (run), 5 and 6
+(drain) and 3 (hash) lead to the unit gates. The two ECO clock buffers in front of both lane gates
+(``eco_clock_slew_1434088`` and ``eco_clock_slew_034292``) add 0.43 ns of their own ahead of the gates.
+
+Subtrees across the macro rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 macros stand in six rows: the chain and head macros of each lane along the bottom and top edges (rows 1 and
+6, y 34 to 254 um and 1,644 to 1,864 um) and the window macros in two rows per lane (rows 2 and 3 at y 434 to 675
+um for lane 0, rows 4 and 5 at y 1,222 to 1,464 um for lane 1). On ``eco/6_final.odb``, 48 of the 1,769 clock
+nets have loads below and above a row. All of them cross the window rows and none the edge rows. By the subtree
+they belong to:
+
+===================================  ====  ==========  ================
+subtree                              nets  rows        routed wire (mm)
+===================================  ====  ==========  ================
+lane 0 collar                        9     2, 3, 4, 5  12.78
+lane 0 walk                          9     2, 3        9.13
+lane 1 walk                          8     4, 5        8.38
+delay buffer nets to macros and run  5     2 to 5      7.04
+lane 0 above the unit gates          4     2, 3        3.64
+lane 1 collar                        4     4, 5        3.81
+lane 1 above the unit gates          3     4, 5        3.03
+top of the tree, ECO net included    3     2 to 5      4.49
+lane 0 hash                          2     2, 3        1.45
+ungated tree                         1     4, 5        1.28
+===================================  ====  ==========  ================
+
+Their routed wire adds up to 55.0 mm. The longest is ``clknet_4_14__leaf_u_lane0.clk_collar``, 3,180 um for six
+loads across rows 2 and 3. The net in front of both lane gates (``eco_clock_slew_net_034285``) runs 1,658 um
+across rows 2 to 5. ``4_cts.odb`` has the same 48 nets, apart from the top of the tree, where the net that the ECO
+later buffered (``clknet_1_0_0_clk``) spans rows 2 to 5. The clock pins below each lane gate and below its hash,
+walk and collar gates lie on both sides of the lane's window rows, and those below the merger's gate on both
+sides of rows 4 and 5. The drain and run gates, the divider, the register block and the BIST controller keep to
+one side.
+
+Counts by stage
+~~~~~~~~~~~~~~~
+
+From ``scripts/clock_tree_counts.tcl`` on the release run's databases:
+
+===============================  =======  =====  =======  =======  ====  ====  ====  ====
+cells                            3_place  4_cts  5_1_grt  6_final  eco1  eco2  eco3  eco
+===============================  =======  =====  =======  =======  ====  ====  ====  ====
+tree buffers (clkbuf_*)          0        1498   1498     1498     1498  1498  1498  1498
+tree delay buffers (delaybuf_*)  0        194    194      194      194   194   194   194
+flow BIST delay buffers          0        4      4        4        4     4     4     4
+flow macro clock buffers         0        23     23       23       23    23    23    23
+ECO BIST delay buffers           0        0      0        0        1     5     6     6
+ECO clock buffers                0        0      0        0        26    27    27    27
+all clock buffers                0        1719   1719     1719     1746  1751  1752  1752
+dummy loads (clkload*)           0        469    469      469      469   469   469   469
+clock gates                      16       16     16       16       16    16    16    16
+hold cells                       0        840    1102     1102     1287  1524  1628  1632
+tie cells                        7491     7491   7491     7491     7491  7491  7491  7491
+===============================  =======  =====  =======  =======  ====  ====  ====  ====
+
+From one database to the next no clock buffer, delay buffer or dummy load was removed or resized, and no hold
+cell was removed. The tree step added every tree buffer, and its log shows why 194 delay buffers are left of the
+239 that the builder put in:
+
+::
+
+    [INFO CTS-0037] Total number of delay buffers: 239
+    Clock balance: removing 24 delay buffers in front of u_clock_divider.u_gate.u_cell
+    Macro clocks: removing 19 delay buffers: delaybuf_40_core_clk delaybuf_54_core_clk ...
+    Macro clocks: removing 2 delay buffers: delaybuf_52_core_clk delaybuf_145_core_clk
+
+The hold cells are all ``sg13g2_dlygate4sd3_1`` but two, which are the two that changed size: ``hold32746``
+became ``sg13g2_buf_2`` in the global route's repair and ``hold33382`` became ``sg13g2_buf_1`` in the last round.
+The tree step's log closes its repair with ``Inserted 133 hold buffers``, while ``4_cts.odb`` holds 840 hold cells
+more than ``3_place.odb``. The repair's iteration table restarts its buffer count three times, so the figures
+here come from the databases. The global route's repair reports 262, as counted. The ECO rounds added 185, 237, 104 and 4 hold cells, and their clock buffers came from
+the clock pin slew step (26 in the first round, 1 in the second) and the BIST clock delay (1, 4 and 1 in the first
+three rounds).
+
+Not covered
+~~~~~~~~~~~
+
+- The record ran only on ``4_cts.odb`` at the slow corner and on ``eco/6_final.odb`` at the three corners, in the
+  functional mode. ``5_1_grt.odb``, ``base/6_final.odb`` and the first three rounds' layouts enter the counts
+  alone, and the shift and BIST modes were not recorded.
+- ``4_cts.odb`` is read with the platform's placement RC, as the clock report reads an unrouted database, while the
+  tree step used ``flow/layer_rc.tcl``. Its column does not reproduce the tree step's own line
+
+  ::
+
+      Clock balance round 1: u_clock_divider.u_gate.u_cell registers at 3.083 ns, others at 3.033 ns, 12 delay buffers in front
+
+  and it sets an estimate beside extraction when compared with the routed columns.
+- The positions are read from the tree's structure. They say which buffers can switch while a gate is closed, not
+  how often the gates close. Twelve antenna cells on clock nets of the final layout are left out of the loads.
+- The wire lengths are summed from the routed wire paths of each net. On ``base/5_2_route.odb`` that sum over every
+  signal net gave 4,614,080 um, the detailed router's own total, which is the only check made of it.
