@@ -428,15 +428,18 @@ Clocking
   its test enable on ``test_mode``. In ``shift`` every gate is transparent, so every
   register runs on ``core_clk`` at 40 ns.
 
-Each lane has one gate near the clock root and one gate per unit below it. The SRAM
-clock pins (CLK and BIST_CLK) hang on their lane's gate, and MEN decides whether a
-macro does anything in a cycle.
+Each lane has two gates at the clock root with the same enable: the lane gate, with one
+gate per unit below it, and the macro gate, on which the SRAM clock pins (CLK and
+BIST_CLK) of the lane hang. MEN decides whether a macro does anything in a cycle. The
+macros span the macro rows of their lane, so a tree to them is long. On a gate of
+their own they do not hold back the unit gates, whose trees are local.
 
 ===========================  =========================================================
 gate                         open while
 ===========================  =========================================================
 lane (one per lane)          the lane is in FILL, LOAD, SEARCH or DRAIN, or BIST is
                              active
+macro (one per lane)         as the lane gate
 hash unit                    FILL or LOAD
 walk unit                    SEARCH (walker, captures, rotators, extender, selector,
                              token writer, current-side prefetch)
@@ -450,8 +453,38 @@ register block               an AXI4-Lite request or response is pending (below
                              ``axil_clk``)
 ===========================  =========================================================
 
-Gate enables come from registers. That makes 12 gates in the lanes, 3 in the shared
-part and the divider's gate, 16 in all.
+Gate enables come from registers. That makes 14 gates in the lanes, 3 in the shared
+part and the divider's gate, 18 in all.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built in three parts.
+
+- The tree builder buffers each gate's output and the root, with clusters of at most 8
+  sinks and buffers every 250 um. A cluster's buffer is an sg13g2_buf_4, the tree's
+  segments take sg13g2_buf_4 and sg13g2_buf_8, and only the root an sg13g2_buf_16.
+- Each macro gets a clock buffer beside its clock pins, so that its pin slew stays low.
+- The tree builder's delay buffers that lead only to gates are taken out, since they
+  switch while those gates are closed. Every group of sinks that one source reaches
+  without a further gate (the root, and each gate that drives registers or macros) is
+  then delayed to the latest group's mean arrival, within 50 ps, by sg13g2_buf_2
+  delay buffers placed behind its gate. A clock pin whose slew is over 0.15 ns at the
+  slow corner is buffered before the balance.
+
+In idle the only clock buffers that switch are those of the root tree to the gates and
+to the ungated registers.
+
+The tree is held to these targets on the final routed database, functional mode,
+slow corner:
+
+- every register and macro clock pin fed from ``clk``, the register block's included,
+  within 0.5 ns of the others;
+- no macro clocked more than 0.25 ns after the mean arrival at the registers that
+  launch into it;
+- no delay buffer ahead of a gate;
+- the slew at every gate's clock pin within the 150 ps that the register clock pins
+  get at the typical corner.
 
 Power plan
 ----------
@@ -464,9 +497,11 @@ The requirements set two budgets, both measured from netlist activity.
 
 We meet them with the gates above and with the macro enables.
 
-- In idle every lane gate is closed, so the macros' clock pins do not toggle and every
-  MEN is low. The merger, BIST controller and register block gates are closed too.
-  What remains is the clock trunk to the 16 gates, the ungated registers and leakage.
+- In idle every lane and macro gate is closed, so the macros' clock pins do not toggle
+  and every MEN is low. The merger, BIST controller and register block gates are closed
+  too. What remains is the clock trunk to the seven gates at the root, the divider's
+  gate and its output to the register block gate (at half rate), the ungated registers
+  with their delay buffers, and leakage.
 - A lane waiting for DRAIN is also gated off. Its data stays in copy B without a
   clock.
 
@@ -1139,3 +1174,9 @@ the flow, the constraints and the sign-off configuration. The setup misses that 
 after the ECO round (about 2 ns on the walker and macro-enable paths) may still call for
 a register on those paths once the flow repairs against the routed wires' load. From here on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
+
+After release 1.0 one RTL change was made for the clock tree: the macro gate of each
+lane (*Clocking*). Its reason is the record of the release 1.0 tree (*Clock tree
+structure* run record, section Release 1.0), in which the unit gates waited for the
+lane gate's tree across the macro rows and 14 of the 19 buffers below the lane gate to
+a macro were delay buffers. It changes no cycle.

@@ -82,7 +82,10 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   );
 
   // CLOCK GATES
+  // The macros hang on a gate of their own at the root, with the lane gate's enable, so that the unit gates
+  // do not wait for a tree across the macro rows.
   logic clk_lane;
+  logic clk_macro;
   logic clk_hash;
   logic clk_walk;
   logic clk_run;
@@ -94,6 +97,13 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
     .enable      (lane_clock_en),
     .test_enable (test_mode),
     .clk_out     (clk_lane)
+  );
+
+  hmf_clock_gate u_macro_gate (
+    .clk_in      (clk),
+    .enable      (lane_clock_en),
+    .test_enable (test_mode),
+    .clk_out     (clk_macro)
   );
 
   hmf_clock_gate u_hash_gate (
@@ -292,7 +302,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
 
   // HEAD TABLE (hash unit only)
   hmf_sram_head u_head (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .a_en       (head_wr_en),
     .a_addr     (head_wr_addr),
     .a_wdata    (head_wr_data),
@@ -315,7 +325,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   assign chain_b_en = search_phase & search_chain_en;
 
   hmf_sram_chain u_chain0 (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .a_en       (chain_wr_en[0]),
     .a_addr     (chain_wr_addr),
     .a_wdata    (chain_wr_data[31:0]),
@@ -334,7 +344,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   );
 
   hmf_sram_chain u_chain1 (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .a_en       (chain_wr_en[1]),
     .a_addr     (chain_wr_addr),
     .a_wdata    (chain_wr_data[63:32]),
@@ -353,7 +363,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   );
 
   hmf_sram_chain u_chain2 (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .a_en       (chain_wr_en[2]),
     .a_addr     (chain_wr_addr),
     .a_wdata    (chain_wr_data[95:64]),
@@ -383,7 +393,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   assign a_odd_addr = search_phase ? search_a_addr_odd : hash_win_addr;
 
   hmf_sram_window u_win_a_even (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .en         (a_even_en),
     .we         (load_phase),
     .addr       (a_even_addr),
@@ -399,7 +409,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   );
 
   hmf_sram_window u_win_a_odd (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .en         (a_odd_en),
     .we         (load_phase),
     .addr       (a_odd_addr),
@@ -452,7 +462,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   assign b_odd_mask = search_phase ? search_b_mask_odd : {64{1'b1}};
 
   hmf_sram_window u_win_b_even (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .en         (b_even_en),
     .we         (b_we),
     .addr       (b_even_addr),
@@ -468,7 +478,7 @@ module hmf_lane #(parameter int CMP_BYTES = 8) (
   );
 
   hmf_sram_window u_win_b_odd (
-    .clk        (clk_lane),
+    .clk        (clk_macro),
     .en         (b_odd_en),
     .we         (b_we),
     .addr       (b_odd_addr),
