@@ -76,10 +76,15 @@ export POST_GLOBAL_PLACE_TCL = $(HMF_ROOT)/flow/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HMF_ROOT)/flow/post_detail_place.tcl
 
 # CLOCK TREE
-# The Liberty fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-# Buffers every 100 um gave the root tree 13 levels and 2.3 ns to the first registers; every 250 um, 7 levels.
-export CTS_BUF_DISTANCE = 250
+# Buffers sized for their loads: a sink buffer drives a cluster of eight flops (up to eight by the Liberty
+# fanout limit), the tree's segments take buf_4 and buf_8, and only the root buf_16. Left to choose, the tree
+# builder made every buffer the kit's largest, and the tree drew 27 mW of the 72.5 of the workload.
+# Buffers every 250 um: every 100 um gave the root tree 13 levels and 2.3 ns to the first registers. No dummy
+# loads: the balance behind the gates evens out the groups, and the 469 dummies of release 1.0 switched with
+# the tree (0.8 mW of the workload at the tree step).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 -sink_clustering_size 8 \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -dont_use_dummy_load
 export HOLD_SLACK_MARGIN = 0.05
 # Repair of slew and load keeps 20% under the limits, for the detours that detailed routing adds around the
 # macro rows (the first pass: clock and signal nets up to five times their bounding box).
@@ -87,8 +92,13 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HMF_ROOT)/flow/post_cts.tcl
-# Delay of one sg13g2_buf_16 in the BIST controller's clock delay chain, slow corner (flow/bist_clock.tcl).
-export HMF_BIST_DELAY_BUFFER_NS = 0.10
+# First guess of the delay of one sg13g2_buf_2 behind a clock gate at the slow corner, and the clock pin
+# slews that get a buffer, on registers and macros and on gates (flow/clock_tree.tcl). Sign-off holds the
+# register clock pins to 150 ps at the typical corner, about 0.19 ns at the slow one, and the tree is built
+# with room for routing. The gates' 0.10 ns keeps their pins within 150 ps at the typical corner once routed.
+export HMF_CLOCK_DELAY_STEP_NS = 0.12
+export HMF_CLOCK_SLEW_NS = 0.15
+export HMF_GATE_CLOCK_SLEW_NS = 0.10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HMF_ROOT)/flow/global_route.tcl

@@ -6,22 +6,21 @@ read_sdc $::env(HMF_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree builder's delay buffers put the register block 2.5 ns late; take them out first.
-source $::env(HMF_ROOT)/flow/clock_balance.tcl
-# The balance leaves the BIST controller early in the BIST and shift modes: delay its gate's clock, timed with
-# mbist_mode free so that the controller's registers are clocked.
-source $::env(HMF_ROOT)/flow/bist_clock.tcl
-unset_case_analysis [get_ports mbist_mode]
-hmf_bist_clock::delay $::env(HMF_BIST_DELAY_BUFFER_NS) bist
-read_sdc $::env(HMF_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Macro clock buffers, and the macros' delay buffers against their launch registers.
+# MACRO CLOCK BUFFERS
 source $::env(HMF_ROOT)/flow/buffers.tcl
 source $::env(HMF_ROOT)/flow/macro_clock.tcl
 hmf_macro_clock::buffer_pins macro_clock
 global_connect
-hmf_macro_clock::balance
+
+# DELAY BEHIND THE GATES
+# Clock pins over the slew limit are buffered first, so that the balance sees their buffers. The BIST
+# controller's registers are timed too (mbist_mode free), so that its group is balanced with the rest.
+source $::env(HMF_ROOT)/flow/clock_tree.tcl
+unset_case_analysis [get_ports mbist_mode]
+hmf_tree::remove_delay_ahead_of_gates
+hmf_tree::buffer_slow_pins $::env(HMF_CLOCK_SLEW_NS) $::env(HMF_GATE_CLOCK_SLEW_NS)
+global_connect
+hmf_tree::balance $::env(HMF_CLOCK_DELAY_STEP_NS)
 
 # The port budgets follow the mean arrival, which the balance moved.
 read_sdc $::env(HMF_SDC_FILE)

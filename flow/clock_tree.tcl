@@ -1,0 +1,410 @@
+# CLOCK TREE AFTER THE TREE BUILDER
+# The tree builder balances each clock gate's subtree against the others with delay buffers ahead of the gates,
+# where they switch while the gates are closed. These procedures take them out, balance the groups of registers
+# behind each gate with small delay buffers behind the gate instead, and buffer clock pins whose slew is over the
+# limit. Timing is read at the slow corner with placement parasitics; the caller reads the constraints.
+namespace eval hmf_tree {
+  variable delay_cell sg13g2_buf_2
+  variable tolerance 0.05
+  variable count 0
+}
+
+proc hmf_tree::arrival {pin} {
+  set a [get_property $pin arrival_max_rise]
+  if {$a eq "" || $a eq "INF" || abs($a) > 1e6} {
+    return ""
+  }
+  return $a
+}
+
+proc hmf_tree::mean {values} {
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc hmf_tree::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc hmf_tree::is_gate {inst} {
+  return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
+# A buffer or inverter of the tree passes the clock on; dummy loads have nothing on their output.
+proc hmf_tree::is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+proc hmf_tree::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc hmf_tree::pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock sinks below a net through the tree's repeaters: register and macro clock pins, and gate clock pins.
+proc hmf_tree::sinks_below {net} {
+  set registers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gates $inst
+    } elseif {[is_repeater $inst]} {
+      set out [output_net $inst]
+      if {$out ne ""} {
+        lassign [sinks_below $out] more_registers more_gates
+        lappend registers {*}$more_registers
+        lappend gates {*}$more_gates
+      }
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $gates]
+}
+
+# GROUPS
+# A group is the registers and macros that one clock source reaches without another gate: the port clk or a
+# gate's output. Its delay goes in at its entries. Behind a gate that drives no other gate these are the loads
+# of the gate's output, which one buffer takes over. Elsewhere they are the topmost repeaters that serve
+# registers only, and the clock pins on nets that also lead to gates, each of which gets a buffer of its own.
+proc hmf_tree::entries_below {net} {
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      continue
+    }
+    if {[is_repeater $inst]} {
+      set out [output_net $inst]
+      if {$out eq ""} {
+        continue
+      }
+      lassign [sinks_below $out] registers gates
+      if {[llength $gates] == 0} {
+        if {[llength $registers]} {
+          lappend entries $iterm
+        }
+      } else {
+        lappend entries {*}[entries_below $out]
+      }
+    } else {
+      lappend entries $iterm
+    }
+  }
+  return $entries
+}
+
+proc hmf_tree::loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc hmf_tree::source_group {net} {
+  lassign [sinks_below $net] registers gates
+  if {[llength $registers] == 0} {
+    return ""
+  }
+  if {[llength $gates] == 0} {
+    return [dict create registers $registers entries [loads $net] shared 1 net $net]
+  }
+  set entries [entries_below $net]
+  set registers {}
+  foreach entry $entries {
+    set inst [$entry getInst]
+    if {[is_repeater $inst]} {
+      lappend registers {*}[lindex [sinks_below [output_net $inst]] 0]
+    } else {
+      lappend registers $entry
+    }
+  }
+  return [dict create registers $registers entries $entries shared 0 net $net]
+}
+
+proc hmf_tree::groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set group [source_group [[$block findBTerm clk] getNet]]
+  if {$group ne ""} {
+    dict set groups clk $group
+  }
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    set out [output_net $inst]
+    if {$out eq ""} {
+      continue
+    }
+    set group [source_group $out]
+    if {$group ne ""} {
+      dict set groups [$inst getName] $group
+    }
+  }
+  return $groups
+}
+
+proc hmf_tree::group_mean {group} {
+  set values {}
+  foreach iterm [dict get $group registers] {
+    set a [arrival [get_pins -quiet [pin_name $iterm]]]
+    if {$a ne ""} {
+      lappend values $a
+    }
+  }
+  return [mean $values]
+}
+
+# The gate that clocks an instance of the tree, or none below the port.
+proc hmf_tree::gate_above {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set drv [driver $net]
+    if {$drv eq ""} {
+      return ""
+    }
+    set inst [$drv getInst]
+    if {[is_gate $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# DELAY BUFFERS AHEAD OF GATES
+# The tree builder's delay buffers (delaybuf_*) go where they switch in idle: those whose clock reaches gates
+# only, and those on the ungated tree. The balance puts small ones back where the ungated registers need them.
+proc hmf_tree::remove_delay_ahead_of_gates {} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set names {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]] || ![is_repeater $inst]} {
+      continue
+    }
+    set out [output_net $inst]
+    if {$out eq ""} {
+      continue
+    }
+    lassign [sinks_below $out] registers gates
+    if {([llength $registers] == 0 && [llength $gates] > 0) || [gate_above $inst] eq ""} {
+      lappend names [$inst getName]
+    } else {
+      incr kept
+    }
+  }
+  puts "Clock tree: [llength $names] delay buffers ahead of clock gates or on the ungated tree removed,\
+    $kept behind gates kept"
+  # remove_buffers with no name strips every buffer of the design.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# DELAY BEHIND GATES
+# One delay buffer ahead of a group's entries: one buffer for all the loads of a gate's output, else one for
+# each entry. The buffers are named after the group, so that the balance can find them again.
+proc hmf_tree::delay_group {group} {
+  variable delay_cell
+  variable count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[dict get $group shared]} {
+    set sets [list [dict get $group entries]]
+  } else {
+    set sets [lmap iterm [dict get $group entries] {list $iterm}]
+  }
+  foreach iterms $sets {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $iterms]
+    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $delay_cell clock_delay_$count \
+      [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    incr count
+  }
+}
+
+# Up to count delay buffers of each of a group's chains, nearest its source first. A chain starts at an entry
+# and runs through single-load nets.
+proc hmf_tree::chain_delays {group count} {
+  if {[dict get $group shared]} {
+    set starts [list [lindex [dict get $group entries] 0]]
+    if {[llength [dict get $group entries]] != 1} {
+      return {}
+    }
+  } else {
+    set starts [dict get $group entries]
+  }
+  set names {}
+  foreach iterm $starts {
+    set taken 0
+    while {$taken < $count} {
+      set inst [$iterm getInst]
+      if {![string match clock_delay_* [$inst getName]]} {
+        break
+      }
+      lappend names [$inst getName]
+      incr taken
+      set out [output_net $inst]
+      set next [loads $out]
+      if {[llength $next] != 1} {
+        break
+      }
+      set iterm [lindex $next 0]
+    }
+  }
+  return $names
+}
+
+# Each group is brought to the latest group's mean as read before the first buffer, within the tolerance. The
+# number of buffers a round follows the delay that the group's last change gave, at first step_ns a buffer; a
+# group that went past the target loses buffers nearest its source.
+proc hmf_tree::balance {step_ns} {
+  variable tolerance
+  estimate_parasitics -placement
+  set means [dict create]
+  dict for {name group} [groups] {
+    set m [group_mean $group]
+    if {$m eq ""} {
+      utl::error FLW 951 "Clock tree: group $name has no timed clock pin."
+    }
+    dict set means $name $m
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set steps [dict create]
+  set added [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set groups [groups]
+    set late [dict create]
+    set out {}
+    dict for {name group} $groups {
+      set m [group_mean $group]
+      if {[dict exists $added $name] && [dict get $added $name] != 0} {
+        set step [expr {($m - [dict get $means $name]) / [dict get $added $name]}]
+        dict set steps $name [expr {min(0.4, max(0.02, $step))}]
+      }
+      dict set means $name $m
+      dict set added $name 0
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $step_ns}]
+      set n [expr {int(round(abs($target - $m) / $step))}]
+      if {$m < $target - $tolerance && $n > 0} {
+        puts [format "Clock tree round %d: %s at %.3f ns, target %.3f ns, %d delay buffers in" $round $name $m $target $n]
+        dict set late $name $n
+      } elseif {$m > $target + $tolerance && $n > 0} {
+        set names [chain_delays $group $n]
+        if {[llength $names]} {
+          puts [format "Clock tree round %d: %s at %.3f ns, target %.3f ns, %d delay buffers out" $round $name $m \
+            $target [llength $names]]
+          lappend out {*}$names
+          dict set added $name [expr {-min($n, [llength $names])}]
+        }
+      }
+    }
+    if {[dict size $late] == 0 && [llength $out] == 0} {
+      break
+    }
+    # The resizer's parasitics go wrong when it removes buffers after database edits, so removals come first.
+    if {[llength $out]} {
+      remove_buffers {*}$out
+    }
+    dict for {name n} $late {
+      set group [dict get $groups $name]
+      for {set i 0} {$i < $n} {incr i} {
+        delay_group $group
+        set group [source_group [dict get $group net]]
+      }
+      dict set added $name $n
+    }
+    estimate_parasitics -placement
+  }
+  dict for {name m} $means {
+    puts [format "Clock tree: group %-36s %5d pins, mean %.3f ns" $name [llength [dict get $groups $name registers]] $m]
+  }
+}
+
+# CLOCK PIN SLEW
+# Register, macro and gate clock pins over their limit get a buffer beside each group of them on one net. The
+# gates take a lower limit and a buffer each, since they sit apart at the ends of the root's long nets and a
+# slow edge there adds to the whole subtree below.
+proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set slow [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[is_repeater $inst]} {
+        continue
+      }
+      set pin [get_pins -quiet [pin_name $iterm]]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set limit [expr {[is_gate $inst] ? $gate_limit_ns : $limit_ns}]
+      if {$slew ne "" && $slew > $limit} {
+        set key [list [[$iterm getNet] getName]]
+        if {[is_gate $inst]} {
+          lappend key [$inst getName]
+        }
+        dict lappend slow $key $iterm
+      }
+    }
+  }
+  set buffers 0
+  dict for {key iterms} $slow {
+    set net [lindex $key 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $iterms]
+    set buffer [hmf_buffers::insert [$block findNet $net] $iterms sg13g2_buf_8 clock_slew_$buffers \
+      [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts [format "Clock tree: %d clock pins on %s over their slew limit, buffered" $n $net]
+    incr buffers
+  }
+  puts "Clock tree: $buffers clock pin groups buffered"
+  return $buffers
+}
