@@ -13,7 +13,7 @@ ORFS_ANY := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 ORFS := $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco1 eco2 eco3 eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
+.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco1 eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
   power-ratios views own-checks signoff clean-flow
 
 # TEST COMMAND
@@ -29,25 +29,47 @@ ci-early: ci-flow
 	signoff run signoff/hailsham_mf.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(NUM_CORES)
 
 # INPUTS BY CONTENT
-# A new checkout gives every source a new date, and ORFS follows dates only. The build keeps a hash of the
-# flow's inputs: when it differs the stages start again, and when it matches every result gets one and the same
-# date after the sources. Touching them one by one gives each its own time, and ORFS then redoes later stages.
-FLOW_INPUTS := $(sort $(wildcard rtl/*.sv constraints/*.sdc $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)))) flow/config.mk
+# A new checkout gives every source a new date, and ORFS follows dates only. The build keeps a hash of each
+# stage's inputs. From the first stage whose hash differs, that stage's and every later stage's results are
+# removed, and every result left gets one and the same date after the sources, so that ORFS redoes exactly the
+# removed stages. Touching them one by one would give each its own time, and ORFS would then redo later stages.
+# Each flow script belongs to the first stage that reads it; one that belongs to no stage stops the build.
+STAGE_FILES_1 := $(sort $(wildcard rtl/*.sv constraints/*.sdc)) flow/config.mk
+STAGE_FILES_2 := flow/die_size.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/check_macros.tcl flow/pdn.tcl \
+  flow/supply_pins.tcl flow/check_supply.tcl flow/tracks.tcl flow/layer_rc.tcl flow/fastroute.tcl
+STAGE_FILES_3 := flow/post_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl flow/buffers.tcl
+STAGE_FILES_4 := flow/post_cts.tcl flow/macro_clock.tcl flow/clock_tree.tcl
+STAGE_FILES_5 := flow/global_route.tcl
+UNSTAGED := $(filter-out $(STAGE_FILES_2) $(STAGE_FILES_3) $(STAGE_FILES_4) $(STAGE_FILES_5) flow/eco.tcl,$(wildcard flow/*.tcl))
 # Comment lines are left out of the hash, so that a comment alone starts nothing again. Of design.json only
 # what the flow reads counts, so that a bench change starts nothing again.
 DESIGN_KEYS = python3 -c "import json; d = json.load(open('design.json')); \
   print(json.dumps({k: d[k] for k in ('top', 'files', 'inc', 'clocks', 'macros', 'platform')}, sort_keys=True))"
-FLOW_HASH = $(shell ($(DESIGN_KEYS); cat $(FLOW_INPUTS)) | grep -v -E '^[[:space:]]*(#|//)' | sha256sum | cut -c1-32)
+STAGE_HASH = $(shell ($(if $(filter 1,$(1)),$(DESIGN_KEYS);) cat $(STAGE_FILES_$(1))) | grep -v -E '^[[:space:]]*(\#|//)' | sha256sum | cut -c1-32)
+STAGE_HASHES = $(foreach stage,1 2 3 4 5,$(call STAGE_HASH,$(stage)))
+FLOW_HASH = $(shell echo $(STAGE_HASHES) | sha256sum | cut -c1-32)
+BASE_FOLDERS = $(foreach kind,results logs reports,$(WORK_HOME)/$(kind)/ihp-sg13g2/hailsham_mf/base)
 
 flow-inputs:
+	@test -z "$(UNSTAGED)" || { echo "flow-inputs: $(UNSTAGED) belong to no stage of the flow"; exit 1; }
 	mkdir -p $(WORK_HOME)
-	if [ "$$(cat $(WORK_HOME)/inputs.sha 2>/dev/null)" = "$(FLOW_HASH)" ]; then \
-	  now=$$(date +%s); \
-	  find $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports -type f -exec touch -d @$$now {} + 2>/dev/null || true; \
-	else \
+	set -- $(STAGE_HASHES); first=0; stage=1; \
+	for hash in "$$@"; do \
+	  if [ $$first = 0 ] && [ "$$(sed -n $${stage}p $(WORK_HOME)/stages.sha 2>/dev/null)" != "$$hash" ]; then first=$$stage; fi; \
+	  stage=$$((stage + 1)); \
+	done; \
+	if [ $$first = 1 ]; then \
 	  rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports; \
-	  echo $(FLOW_HASH) > $(WORK_HOME)/inputs.sha; \
-	fi
+	elif [ $$first != 0 ]; then \
+	  echo "flow-inputs: stage $$first and later start again"; \
+	  for folder in $(BASE_FOLDERS); do \
+	    for digit in $$(seq $$first 6); do rm -f $$folder/$${digit}_*; done; \
+	  done; \
+	fi; \
+	printf '%s\n' "$$@" > $(WORK_HOME)/stages.sha; \
+	echo $(FLOW_HASH) > $(WORK_HOME)/inputs.sha; \
+	now=$$(date +%s); \
+	find $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports -type f -exec touch -d @$$now {} + 2>/dev/null || true
 
 # FLOW STAGES
 synth: flow-inputs
@@ -69,118 +91,18 @@ finish: route
 	$(ORFS) finish
 
 # ECO
-# Four scripted rounds on the routed database, each in a variant of its own and one session a step
-# (flow/eco.tcl): parasitics extracted at each corner, then func (the BIST controller's clock, slew and load,
-# clock pin slew, functional setup and hold), bist and shift (each mode's own setup and hold), setup (functional
-# setup with the slow corner alone), each followed by
-# the timing of every mode at every corner, then route (the touched nets routed again, antennas, fill) and the
-# flow's final report and GDS. The steps read parasitics extracted before the round, so each round mends what
-# the one before it leaves with its own extraction: eco1 from the flow's layout, eco2 from eco1's, eco3 from
-# eco2's and eco (the final layout) from eco3's. Before their repairs, eco3 puts antenna diodes beside SRAM inputs
-# (scripts/eco_diodes.tcl), and eco sizes up drivers over a load or slew limit on the extracted wires
-# (scripts/eco_loads.tcl); neither buffers clock sinks (see ECO_FINAL_VARS). The last round adds no diodes: the
-# stricter antenna deck found no gate over 200 on eco3's GDS, and the round's own antenna repair stays. A round
-# is redone when its database's inputs or the scripts change.
-ECO_SCRIPTS := flow/eco.tcl scripts/eco_snapshot.tcl scripts/eco_timing.tcl scripts/spef.tcl scripts/corners.tcl
-ECO_HASH = $(shell cat $(WORK_HOME)/inputs.sha $(ECO_SCRIPTS) | grep -v -E '^[[:space:]]*\#' | sha256sum | cut -c1-32)
-ECO_CORNERS := slow typ fast
-SRAM_LIBS = $(foreach m,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_$(1).lib)
-ECO_VARS := CORNERS="$(ECO_CORNERS)" \
-  TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call SRAM_LIBS,typ_1p20V_25C)" \
-  HMF_ECO_SETUP_MARGIN=0.06 \
-  HMF_ECO_SLEW_MARGIN=10 HMF_ECO_CAP_MARGIN=15 HMF_ECO_DELAY_BUFFER_NS=0.10 HMF_ECO_CLOCK_SLEW_NS=0.15
+# Rounds of repair on the routed database, each in a variant of its own. flow/eco_round.py lists the rounds and
+# their settings, and runs a round: the starting layout extracted at each corner, the steps before the repairs,
+# the repair steps of flow/eco.tcl (func, bist, shift, setup), each followed by the timing of every mode at every
+# corner, then route and the flow's final report and GDS. A round is redone when the flow's inputs, the round
+# before it, the ECO scripts or its own settings change, and each target brings the rounds before it up to date
+# first. The round's summary, with the STA-1651 lines of each session and the time of each stage, is
+# eco_summary.txt in its results folder.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco
-ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco1
-ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco2
-ECO3_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco3
+ECO_ROUND := python3 flow/eco_round.py --work-home $(WORK_HOME) --flow-home $(FLOW_HOME) --cores $(NUM_CORES)
 
-# The last round. Clock pin slew: the first two rounds buffer each group of clock sinks over 0.15 ns at the slow
-# corner, and a buffer delays its sinks by 0.1 to 0.2 ns: on the third pass the second round buffered the two
-# lane gates' clock a second time, which put lane 0's tree 0.22 ns after the merger's and gave hold -0.063 ns
-# into u_lane0.u_win_b_odd at sign-off, which its repair had not seen. On that layout the only clock pins over
-# 0.15 ns at the slow corner were those two gates' (0.351 and 0.342 ns; 0.243 and 0.234 at the typical corner),
-# which sign-off's clock slew check does not count (102.65 ps worst over 7120 register and macro clock pins,
-# limit 150 at the typical corner); the next pin read 0.147 ns. The last round's threshold, 0.40 ns, is over
-# every clock pin of that layout, so it buffers no clock sinks. Diodes: beside each SRAM input whose net the
-# flow's checker reads over a cumulative ratio of 120 (the limit of 200 less up to 81 of the macro's own Metal2
-# that the checker leaves out), and on nets without a wire whose driver lies more than 150 um from the pin.
-ECO_FINAL_VARS := HMF_ECO_CLOCK_SLEW_NS=0.40
-ECO_DIODE_VARS := HMF_DIODE_RATIO=120 HMF_DIODE_DISTANCE_UM=150
-ECO_FINAL_HASH = $(shell cat $(WORK_HOME)/inputs.sha $(ECO_SCRIPTS) scripts/eco_diodes.tcl | grep -v -E '^[[:space:]]*\#' | sha256sum | cut -c1-32)
-ECO_LAST_HASH = $(shell cat $(WORK_HOME)/inputs.sha $(ECO_SCRIPTS) scripts/eco_loads.tcl | grep -v -E '^[[:space:]]*\#' | sha256sum | cut -c1-32)
-# Drivers over a load or slew limit on the routed wires are sized up to this drive (scripts/eco_loads.tcl).
-ECO_LOADS_VARS := HMF_LOADS_SIZE=8
-ECO_PRE_VARS := $(ECO_DIODE_VARS) $(ECO_LOADS_VARS)
-
-# The second round repairs hold with 80 ps of margin. On the first round's layout of the third pass its own
-# extraction read BIST hold -0.054 ns at the fast corner where sign-off read -0.103 ns on the same path (a
-# 1.6 mm clock net into the lane 0 collar), and func hold -0.025 against -0.038.
-ECO1_HOLD_MARGIN := 0.03
-ECO_HOLD_MARGIN := 0.08
-
-# $(1) variant, $(2) results folder of the routed database it starts from, $(3) the round's hash,
-# $(4) hold margin, $(5) the round's own variables, $(6) the steps that edit the round's routed database before
-# its repairs, each a script scripts/eco_STEP.tcl, in order
-define eco_round
-	if [ "$$(cat $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(1)/eco.sha 2>/dev/null)" != "$(3)" ] || \
-	  [ ! -f $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(1)/6_final.gds ]; then \
-	  results=$(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(1); \
-	  objects=$(WORK_HOME)/objects/ihp-sg13g2/hailsham_mf/$(1); \
-	  logs=$(WORK_HOME)/logs/ihp-sg13g2/hailsham_mf/$(1); \
-	  from=$(2); \
-	  run='$(ORFS_ANY) FLOW_VARIANT=$(1) run $(ECO_VARS) $(5) HMF_ECO_HOLD_MARGIN=$(4) HMF_ECO_SPEF_DIR=$$objects/spef'; \
-	  rm -rf $$results $$objects $$logs $(WORK_HOME)/reports/ihp-sg13g2/hailsham_mf/$(1) && \
-	  mkdir -p $$results $$logs && \
-	  for corner in $(ECO_CORNERS); do \
-	    HMF_CORNER=$$corner HMF_DB=$(2)/6_final.odb HMF_HANDOFF=$$objects/spef \
-	      openroad -exit -no_init -no_splash -threads 4 scripts/spef.tcl > $$logs/spef_$$corner.log 2>&1 & \
-	  done; wait; \
-	  for corner in $(ECO_CORNERS); do \
-	    grep -q "^Parasitics: wrote" $$logs/spef_$$corner.log || { tail $$logs/spef_$$corner.log; exit 1; }; \
-	  done && \
-	  for pre in $(6); do \
-	    mkdir -p $$objects/$$pre && \
-	    eval $$run CORNERS=slow $(ECO_PRE_VARS) HMF_DB=$$from/6_final.odb HMF_OUT=$$objects/$$pre/6_final.odb \
-	      RUN_SCRIPT=$(CURDIR)/scripts/eco_$$pre.tcl RUN_LOG_NAME_STEM=6_0_eco_$$pre && \
-	    test -f $$objects/$$pre/6_final.odb || exit 1; \
-	    from=$$objects/$$pre; \
-	  done && \
-	  run="$$run HMF_ECO_FROM=$$from" && \
-	  for step in func bist shift setup; do \
-	    corners=; [ $$step = setup ] && corners=CORNERS=slow; \
-	    eval $$run $$corners HMF_ECO_STEP=$$step RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$step && \
-	    test -f $$results/6_0_eco_$$step.odb || exit 1; \
-	    for mode in func bist shift; do \
-	      eval $$run NUM_CORES=2 HMF_ECO_STEP=$$step HMF_MODE=$$mode HMF_DB=$$results/6_0_eco_$$step.odb \
-	        RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_timing_$${step}_$$mode > /dev/null & \
-	    done; wait; \
-	    for mode in func bist shift; do \
-	      test $$(grep -c "^ECO timing" $$logs/6_0_timing_$${step}_$$mode.log) -eq 3 || exit 1; \
-	      grep "^ECO timing" $$logs/6_0_timing_$${step}_$$mode.log; \
-	    done; \
-	  done && \
-	  eval $$run HMF_ECO_STEP=route RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
-	  test -f $$results/6_1_fill.odb && \
-	  $(ORFS_ANY) FLOW_VARIANT=$(1) do-6_report do-gds && \
-	  grep -h "^ECO" $$logs/6_0_eco_*.log $$logs/6_0_timing_*.log > $$results/eco_summary.txt && \
-	  echo $(3) > $$results/eco.sha; \
-	else \
-	  now=$$(date +%s); find $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/$(1) -type f -exec touch -d @$$now {} +; \
-	fi
-endef
-
-eco1: finish
-	$(call eco_round,eco1,$(RESULTS),$(ECO_HASH),$(ECO1_HOLD_MARGIN))
-
-eco2: eco1
-	$(call eco_round,eco2,$(ECO1_RESULTS),$(ECO_HASH)2-hold$(ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
-
-eco3: eco2
-	$(call eco_round,eco3,$(ECO2_RESULTS),$(ECO_FINAL_HASH)3-hold$(ECO_HOLD_MARGIN)-$(ECO_FINAL_VARS)-$(ECO_DIODE_VARS),$(ECO_HOLD_MARGIN),$(ECO_FINAL_VARS),diodes)
-
-eco: eco3
-	$(call eco_round,eco,$(ECO3_RESULTS),$(ECO_LAST_HASH)4-hold$(ECO_HOLD_MARGIN)-$(ECO_FINAL_VARS)-$(ECO_LOADS_VARS),$(ECO_HOLD_MARGIN),$(ECO_FINAL_VARS),loads)
+eco1 eco: finish
+	$(ECO_ROUND) $@
 
 # CI: PLACEMENT, THEN THE CHECKS
 # Global placement leaves cells over the macros and their keep-outs, so the checks read the legalized placement.

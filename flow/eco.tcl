@@ -2,8 +2,8 @@
 # Runs in the flow's environment (make run) with the results folder of the eco variant, one session a step:
 # func, bist and shift each repair their own mode with that mode's constraints (OpenSTA cannot read a second
 # mode's constraints in one session), and route then routes the touched nets again and writes 6_1_fill.odb
-# and .sdc for the flow's final report and GDS steps. Timing is read with the sign-off run's parasitics of
-# each corner.
+# and .sdc for the flow's final report and GDS steps. Timing is read with the round's extraction at each
+# corner, and with placement estimates for the nets changed since.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
@@ -18,26 +18,17 @@ if {$index == 0} {
 } else {
   read_db $::env(RESULTS_DIR)/6_0_eco_[lindex $steps [expr {$index - 1}]].odb
 }
-# The fitted wire values are set corner by corner; with the slow corner alone (the setup step) the fast
-# corner's lines stop the file once the slow corner's are set.
-if {[catch {source $::env(HMF_ROOT)/flow/layer_rc.tcl} message]} {
-  if {$::env(CORNERS) ne "slow" || ![string match "*STA-0107*" $message]} {
-    error $message
-  }
-}
+hmf_eco_wire_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set round $::env(HMF_ECO_ROUND)
 
-# Nets made after the extraction get placement estimates; every other net gets its extracted parasitics.
 proc hmf_eco_mode {sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(HMF_ECO_SPEF_DIR)/hailsham_mf_$corner.spef
-  }
+  hmf_eco_parasitics eco_$::step
 }
 
 proc hmf_eco_report {stage} {
@@ -59,13 +50,6 @@ switch $step {
     hmf_eco_write_snapshot $::env(RESULTS_DIR)/eco_snapshot.txt
     remove_fillers
 
-    # BIST CONTROLLER CLOCK
-    # The flow delays the BIST controller's clock after the tree (flow/bist_clock.tcl); with extracted wires the
-    # same measure, in the BIST mode, adds what is still missing.
-    source $::env(HMF_ROOT)/flow/bist_clock.tcl
-    hmf_eco_mode constraints/bist.sdc
-    hmf_bist_clock::delay $::env(HMF_ECO_DELAY_BUFFER_NS) eco_bist
-
     # ELECTRICAL
     # The functional constraints hold test_mode by case analysis, so the flow's repairs after the tree leave its
     # net as placement buffered it: repair it here with the extracted wires, with the case lifted.
@@ -73,36 +57,8 @@ switch $step {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(HMF_ECO_SLEW_MARGIN) -cap_margin $::env(HMF_ECO_CAP_MARGIN) -verbose
 
-    # CLOCK PIN SLEW
-    # The tree builder hangs a few registers on tree nets whose pins lie on both sides of a macro row, and
-    # detailed routing takes those nets around the row: in the first pass 16 register clock pins had up to
-    # 0.9 ns of slew at the typical corner (limit 150 ps), up to 1.03 ns at the slow one. A buffer beside each
-    # such group of sinks drives them over a short wire. The threshold is read at the slow corner, where the
-    # first pass's pins over the typical limit all exceeded 0.21 ns.
-    set slow_groups [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $::env(HMF_ECO_CLOCK_SLEW_NS)} {
-        dict lappend slow_groups [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-    set count 0
-    dict for {net pins} $slow_groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set sinks [llength $pins]
-      puts [format "ECO: clock net %s, %d sinks over %.3f ns of slew, buffered" $net $sinks $::env(HMF_ECO_CLOCK_SLEW_NS)]
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [expr {$sum_x / $sinks / $dbu}] [expr {$sum_y / $sinks / $dbu}]] \
-        -buffer_name eco_clock_slew_$count -net_name eco_clock_slew_net_$count
-      incr count
-    }
-    puts "ECO: $count clock sink groups buffered"
+    # The clock is left as the tree step built it: its delay, macro and slew buffers were placed there, and
+    # the flow's hold repair has seen them.
 
     # FUNCTIONAL SETUP AND HOLD
     hmf_eco_mode constraints/func.sdc

@@ -8,8 +8,10 @@
 # HMF_DIODE_DISTANCE_UM away, gets an sg13g2_antennanp beside its pin. The diode joins the net on Metal1
 # beside the pin, so the metal above it no longer charges the gate alone. The net's wire is destroyed, so
 # that the round's route step routes it again to the diode as well (it routes every net without a wire).
+# The diodes are named after the round (eco3_diode_0, ...), so that no two rounds give the same name.
 # Reads HMF_DB, writes HMF_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
 read_db $::env(HMF_DB)
 remove_fillers
 set block [ord::get_db_block]
@@ -108,6 +110,7 @@ foreach inst [$block getInsts] {
 puts "ECO diodes: $nets_read SRAM input nets read, [llength $targets] over the threshold"
 
 set count 0
+set diodes [dict create]
 foreach target $targets {
   lassign $target iterm net reason
   set inst [$iterm getInst]
@@ -120,8 +123,10 @@ foreach target $targets {
   } else {
     set y [expr {[$box yMax] + $halo}]
   }
-  set name eco_diode_$count
+  set name $::env(HMF_ECO_ROUND)_diode_$count
+  hmf_eco_check_free $name
   set diode [odb::dbInst_create $block $diode_master $name]
+  dict set diodes $name 1
   $diode setLocation [expr {int($px)}] $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -135,7 +140,7 @@ foreach target $targets {
 # Every other instance is locked while the diodes are legalised, so that no routed cell moves.
 set held {}
 foreach inst [$block getInsts] {
-  if {![string match eco_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $diodes [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

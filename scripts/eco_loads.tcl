@@ -2,18 +2,22 @@
 # repair_design in the ECO steps decides with estimated wires: on the third pass it left wire34290, an
 # sg13g2_buf_1 that the second round had made, on a net routed to 324.6 fF at the slow corner (limit 300),
 # which gave three SRAM BIST data pins 1.25 ns of slew (limit 0.595), through a whole round whose own
-# extraction read 0.308 pF of wire on that net. This step reads the round's extraction at the slow corner,
-# where loads and slews are largest, and sizes up the driver of each pin that breaks its load or slew limit
+# extraction read 0.308 pF of wire on that net. This step reads the round's extraction at the slow corner
+# (CORNERS=slow), where loads and slews are largest, with placement estimates for any net that an earlier
+# step of the round changed, and sizes up the driver of each pin that breaks its load or slew limit
 # there: a buffer or inverter to the size HMF_LOADS_SIZE of its kind. A driver that is not a buffer or an
 # inverter, or is already that size or larger, is listed and left, and the step fails. The nets on the sized
 # cell lose their wires, so that the round's route step routes them again. Reads HMF_DB and the extraction
 # in HMF_ECO_SPEF_DIR, writes HMF_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(HMF_ROOT)/scripts/corners.tcl
-read_corner_libraries slow
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
+if {$::env(CORNERS) ne "slow"} {
+  error "ECO loads: CORNERS is '$::env(CORNERS)', expected slow"
+}
 read_db $::env(HMF_DB)
 remove_fillers
-read_spef $::env(HMF_ECO_SPEF_DIR)/hailsham_mf_slow.spef
+hmf_eco_wire_rc
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set size $::env(HMF_LOADS_SIZE)
@@ -40,6 +44,7 @@ set drivers [dict create]
 foreach mode {func} {
   read_sdc $::env(HMF_ROOT)/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+  hmf_eco_parasitics loads_$mode
   set_cmd_units -capacitance fF -time ns
   foreach check {-max_capacitance -max_slew} {
     foreach name [hmf_loads_violators $check] {

@@ -1,4 +1,5 @@
-# Instances (master, place, orientation) and each signal net's pins, written before the first edit of the
+# ROUTE SNAPSHOT
+# Instances (master, place, orientation) and each signal net's pins, written before the first repair of the
 # ECO round and compared by its route step.
 proc hmf_eco_net_pins {net} {
   set pins {}
@@ -15,10 +16,12 @@ proc hmf_eco_routed_net {net} {
   return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
 
-proc hmf_eco_write_snapshot {path} {
+proc hmf_eco_write_snapshot {path {instances 1}} {
   set stream [open $path w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    puts $stream [list inst [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {$instances} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      puts $stream [list inst [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[hmf_eco_routed_net $net]} {
@@ -70,4 +73,202 @@ proc hmf_eco_touched_nets {path} {
     }
   }
   return $touched
+}
+
+# NAMES
+# A name that the round gives to a new instance or net must not be on the layout yet.
+proc hmf_eco_check_free {name} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "ECO: the name $name is taken on this layout"
+  }
+}
+
+# WIRE VALUES FOR ESTIMATES
+# The fitted wire values are set corner by corner; with the slow corner alone (the setup step and the steps
+# before the repairs) the fast corner's lines stop the file once the slow corner's are set.
+proc hmf_eco_wire_rc {} {
+  if {[catch {uplevel #0 [list source $::env(HMF_ROOT)/flow/layer_rc.tcl]} message]} {
+    if {$::env(CORNERS) ne "slow" || ![string match "*STA-0107*" $message]} {
+      error $message
+    }
+  }
+  # The flow's values leave the typical corner without wire capacitance, and estimate_parasitics then
+  # estimates no net at any corner (EST-0018). The ECO sessions give it the nominal values of
+  # flow/layer_rc.tcl.
+  if {"typ" in $::env(CORNERS)} {
+    set_wire_rc -corner typ -signal -resistance $::hmf_layer_res -capacitance 1.80e-4
+    set_wire_rc -corner typ -clock -resistance $::hmf_layer_res -capacitance 1.64e-4
+  }
+}
+
+# PARASITICS OF AN EDITED LAYOUT
+# The round extracts its starting database once (scripts/spef.tcl), with a snapshot of each net's pins. A
+# net whose pins changed since then would keep the extraction of the old net, pins that left it included
+# (STA-1651). Such nets, and nets made since, take their placement estimate; every other net keeps its
+# extracted wire.
+
+# SPEF names escape dots and brackets where the database names do not, and the database escapes some
+# brackets itself, so names are compared without backslashes.
+proc hmf_eco_spef_key {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc hmf_eco_read_net_pins {path} {
+  set nets [dict create]
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    switch [lindex $line 0] {
+      inst {}
+      net { dict set nets [lindex $line 1] [lindex $line 2] }
+      default { error "ECO parasitics: unreadable snapshot line '$line'" }
+    }
+  }
+  close $stream
+  if {[dict size $nets] == 0} {
+    error "ECO parasitics: the snapshot $path has no net"
+  }
+  return $nets
+}
+
+# Each signal net on the layout with its pins.
+proc hmf_eco_current_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[hmf_eco_routed_net $net]} {
+      dict set nets [$net getName] [list $net [hmf_eco_net_pins $net]]
+    }
+  }
+  return $nets
+}
+
+# Keys of the nets whose extraction no longer holds, each with the nets on the layout to estimate. Two nets
+# whose names differ only in backslashes cannot be told apart in the SPEF, so both are estimated.
+proc hmf_eco_stale_nets {snapshot current} {
+  set before [hmf_eco_read_net_pins $snapshot]
+  set stale [dict create]
+  set owners [dict create]
+  dict for {name pins} $before {
+    set key [hmf_eco_spef_key $name]
+    if {[dict exists $owners $key]} {
+      dict set stale $key {}
+    }
+    dict set owners $key $name
+  }
+  dict for {name entry} $current {
+    lassign $entry net pins
+    set key [hmf_eco_spef_key $name]
+    if {[dict exists $stale $key] || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      dict lappend stale $key $net
+    }
+  }
+  dict for {name pins} $before {
+    if {![dict exists $current $name]} {
+      dict lappend stale [hmf_eco_spef_key $name]
+    }
+  }
+  return [list $stale $owners]
+}
+
+# Copy of a SPEF without the D_NET sections of the stale nets. Every section must name a net of the snapshot.
+proc hmf_eco_filter_spef {source target stale owners} {
+  set stream [open $source]
+  set data [read $stream]
+  close $stream
+  set first [string first "\n*D_NET " $data]
+  if {$first < 0} {
+    error "ECO parasitics: $source has no D_NET section"
+  }
+
+  # NAME MAP
+  # Its entries run to the first blank line, one "*index name" a line.
+  set map [dict create]
+  set start [string first "\n*NAME_MAP\n" $data]
+  if {$start >= 0 && $start < $first} {
+    set end [string first "\n\n" $data [expr {$start + 11}]]
+    if {$end < 0 || $end > $first} {
+      set end $first
+    }
+    set entries [split [string trim [string range $data [expr {$start + 11}] $end]] " \n"]
+    if {[llength $entries] % 2 || ![string match {\*[0-9]*} [lindex $entries 0]]} {
+      error "ECO parasitics: unreadable name map in $source"
+    }
+    set map [dict create {*}$entries]
+  }
+
+  # D_NET SECTIONS
+  set out [open $target w]
+  puts -nonewline $out [string range $data 0 $first]
+  set kept 0
+  set dropped 0
+  set position [expr {$first + 1}]
+  while {$position > 0} {
+    set next [string first "\n*D_NET " $data $position]
+    set stop [expr {$next < 0 ? [string length $data] : $next + 1}]
+    set space [string first " " $data [expr {$position + 7}]]
+    set token [string range $data [expr {$position + 7}] [expr {$space - 1}]]
+    if {[string index $token 0] eq "*"} {
+      if {![dict exists $map $token]} {
+        error "ECO parasitics: $source names net $token, which its name map does not hold"
+      }
+      set token [dict get $map $token]
+    }
+    set key [hmf_eco_spef_key $token]
+    if {![dict exists $owners $key]} {
+      error "ECO parasitics: $source has net $token, which the snapshot of its database does not hold"
+    }
+    if {[dict exists $stale $key]} {
+      incr dropped
+    } else {
+      puts -nonewline $out [string range $data $position [expr {$stop - 1}]]
+      incr kept
+    }
+    set position [expr {$next < 0 ? -1 : $next + 1}]
+  }
+  close $out
+  return [list $kept $dropped]
+}
+
+# Reads the round's extraction at every corner of the session, as above. Call it after the SDC, so that
+# clock nets take the clock wire values.
+proc hmf_eco_parasitics {label} {
+  set spef_dir $::env(HMF_ECO_SPEF_DIR)
+  set work $::env(OBJECTS_DIR)/parasitics/$label
+  set design [[ord::get_db_block] getName]
+  estimate_parasitics -placement
+  file mkdir $work
+  set current [hmf_eco_current_nets]
+  set estimate [dict create]
+  foreach corner $::env(CORNERS) {
+    lassign [hmf_eco_stale_nets $spef_dir/${design}_$corner.pins $current] stale owners
+    set copy $work/${design}_$corner.spef
+    lassign [hmf_eco_filter_spef $spef_dir/${design}_$corner.spef $copy $stale $owners] kept dropped
+    read_spef -corner $corner $copy
+    file delete $copy
+    dict for {key nets} $stale {
+      foreach net $nets {
+        dict set estimate [$net getName] $net
+      }
+    }
+    puts [format "ECO parasitics %s %s: %d nets extracted, %d extracted nets left out, %d nets changed or removed since the extraction" \
+      $label $corner $kept $dropped [dict size $stale]]
+  }
+
+  # read_spef replaces every net's parasitics at its corner, estimates included, so the stale nets are
+  # estimated again, at every corner at once.
+  set count 0
+  dict for {name net} $estimate {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || [[sta::sta_to_db_net $sta_net] getName] ne $name} {
+      error "ECO parasitics: net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  file delete $work
+  puts "ECO parasitics $label: $count nets with placement estimates"
 }

@@ -1,17 +1,16 @@
 # Worst setup and hold slack of one mode at each corner, on a database of the ECO round with the
-# parasitics of the routed database. Run in the flow's environment with CORNERS set.
+# parasitics of the round's extraction (estimates for the nets changed since). Run in the flow's environment
+# with CORNERS set.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
 read_db $::env(HMF_DB)
-source $::env(HMF_ROOT)/flow/layer_rc.tcl
+hmf_eco_wire_rc
 set ::clock_tree_built 1
 set mode $::env(HMF_MODE)
 read_sdc $::env(HMF_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(HMF_ECO_SPEF_DIR)/hailsham_mf_$corner.spef
-}
+hmf_eco_parasitics timing_$::env(HMF_ECO_STEP)_$mode
 
 proc worst {corner delay} {
   sta::redirect_string_begin

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_snapshot.tcl
 
 # PARASITICS OF ONE CORNER
 set corner $::env(HMF_CORNER)
@@ -11,6 +12,10 @@ read_db $database
 set design [[ord::get_db_block] getName]
 set path $::env(HMF_HANDOFF)/${design}_$corner.spef
 extract_corner $corner $path
+
+# PINS AT THE EXTRACTION
+# The ECO sessions compare each net's pins with these and estimate the nets that changed.
+hmf_eco_write_snapshot $::env(HMF_HANDOFF)/${design}_$corner.pins 0
 
 set stream [open $path]
 set header [regexp -line {^\*SPEF} [read $stream 4096]]

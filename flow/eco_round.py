@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# ROUNDS
+# Each round starts from the routed database of the round before it (the first from the flow's), extracts it
+# at every corner, repairs what that extraction shows and routes the touched nets again. A round times its own
+# edits with placement estimates, so only the next round's extraction shows what they did to the wires.
+# Removing a round is removing its line.
+ROUNDS = [
+    # The flow repairs with estimated and globally routed wires, and detailed routing takes signal nets around
+    # the macro rows (up to five times their bounding box), so slew, load, setup and hold are first seen right
+    # on the routed layout. Before the repairs, antenna diodes go beside SRAM inputs (scripts/eco_diodes.tcl):
+    # the route step's antenna repair works on the ratios of the flow's checker, which leaves out the macro's
+    # own Metal2, so only routed nets show which inputs need one. Drivers over a load or slew limit on the
+    # extracted wires are sized up (scripts/eco_loads.tcl), because repair_design decides with estimated wires.
+    # Hold is repaired with 80 ps of margin: on the third pass a round's own extraction read BIST hold
+    # -0.054 ns at the fast corner where sign-off read -0.103 ns on the same path.
+    {"name": "eco1", "hold_margin": "0.08", "settings": {}, "pre_steps": ["diodes", "loads"]},
+    # The first round's repairs and antenna diodes are routed with its last step, so only this round's
+    # extraction sees their wires. The same repairs on that layout, with its loads sized first. This round's
+    # layout is the final one.
+    {"name": "eco", "hold_margin": "0.08", "settings": {}, "pre_steps": ["loads"]},
+]
+
+# SETTINGS
+CORNERS = ["slow", "typ", "fast"]
+STEPS = ["func", "bist", "shift", "setup"]
+MODES = ["func", "bist", "shift"]
+SRAMS = ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+COMMON_SETTINGS = {
+    "HMF_ECO_SETUP_MARGIN": "0.06",
+    "HMF_ECO_SLEW_MARGIN": "10",
+    "HMF_ECO_CAP_MARGIN": "15",
+}
+# Diodes beside each SRAM input whose net the flow's checker reads over a cumulative ratio of 120 (the limit of
+# 200 less up to 81 of the macro's own Metal2 that the checker leaves out), and on nets without a wire whose
+# driver lies more than 150 um from the pin. Drivers over a limit are sized up to drive 8.
+PRE_STEP_SETTINGS = {
+    "diodes": {"HMF_DIODE_RATIO": "120", "HMF_DIODE_DISTANCE_UM": "150"},
+    "loads": {"HMF_LOADS_SIZE": "8"},
+}
+COMMON_SCRIPTS = ["flow/eco.tcl", "scripts/eco_snapshot.tcl", "scripts/eco_timing.tcl", "scripts/spef.tcl",
+                  "scripts/corners.tcl", "flow/eco_round.py"]
+
+
+class RoundError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise RoundError(f"cannot read {path}: {error.strerror}")
+
+
+def variant_folder(work_home, kind, variant):
+    return work_home / kind / "ihp-sg13g2" / "hailsham_mf" / variant
+
+
+class Round:
+    def __init__(self, entry, previous, options):
+        self.name = entry["name"]
+        self.entry = entry
+        self.options = options
+        self.results = variant_folder(options.work_home, "results", self.name)
+        self.objects = variant_folder(options.work_home, "objects", self.name)
+        self.logs = variant_folder(options.work_home, "logs", self.name)
+        self.reports = variant_folder(options.work_home, "reports", self.name)
+        self.start = variant_folder(options.work_home, "results", previous)
+        self.spef_dir = self.objects / "spef"
+        self.times = []
+
+    # HASH BY CONTENT
+    # The flow's input hash, the hash of the round before, the ECO scripts without comment lines and the
+    # round's own settings. The table of rounds is left out of this script's text, so that a change to one
+    # round redoes that round and the rounds after it only.
+    def input_hash(self, previous_hash):
+        digest = hashlib.sha256()
+        digest.update(read_text(self.options.work_home / "inputs.sha").encode())
+        digest.update(previous_hash.encode())
+        for script in COMMON_SCRIPTS + [f"scripts/eco_{step}.tcl" for step in self.entry["pre_steps"]]:
+            text = read_text(ROOT / script)
+            if script == "flow/eco_round.py":
+                text = re.sub(r"^ROUNDS = \[$.*?^\]$", "", text, flags=re.M | re.S)
+            digest.update("".join(line for line in text.splitlines(keepends=True)
+                                  if not line.lstrip().startswith("#")).encode())
+        settings = {"corners": CORNERS, "common": COMMON_SETTINGS, "round": self.entry,
+                    "pre_steps": {step: PRE_STEP_SETTINGS.get(step, {}) for step in self.entry["pre_steps"]}}
+        digest.update(json.dumps(settings, sort_keys=True).encode())
+        return digest.hexdigest()[:32]
+
+    # SESSIONS
+    def orfs(self, *arguments, cores):
+        return ["make", "-j1", "--no-print-directory", "-f", str(self.options.flow_home / "Makefile"),
+                f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}", f"WORK_HOME={self.options.work_home}",
+                f"NUM_CORES={cores}", f"FLOW_VARIANT={self.name}", *arguments]
+
+    def session(self, script, stem, cores, **overrides):
+        typ_libs = [str(self.options.flow_home / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")]
+        typ_libs += [f"{self.options.pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{sram}_typ_1p20V_25C.lib"
+                     for sram in SRAMS]
+        values = {"CORNERS": " ".join(CORNERS), "TYP_LIB_FILES": " ".join(typ_libs), **COMMON_SETTINGS,
+                  **self.entry["settings"], "HMF_ECO_HOLD_MARGIN": self.entry["hold_margin"],
+                  "HMF_ECO_SPEF_DIR": str(self.spef_dir), "HMF_ECO_ROUND": self.name, **overrides,
+                  "RUN_SCRIPT": str(ROOT / script), "RUN_LOG_NAME_STEM": stem}
+        return self.orfs("run", *[f"{key}={value}" for key, value in values.items()], cores=cores)
+
+    def run(self, command, what):
+        code = subprocess.run(command).returncode
+        if code != 0:
+            raise RoundError(f"{what} failed (exit {code})")
+
+    def stage(self, label, action):
+        print(f"ECO {self.name}: {label}", flush=True)
+        began = time.monotonic()
+        result = action()
+        self.times.append((label, time.monotonic() - began))
+        return result
+
+    # STA-1651 is a SPEF that names a pin not on its net. The logger prints 1000 of one message and then a
+    # line saying that it stops, so 1001 lines mean at least that many.
+    def spef_warnings(self, stem):
+        log = self.logs / f"{stem}.log"
+        if not log.exists():
+            raise RoundError(f"the session log {log} is missing")
+        lines = [line for line in read_text(log).splitlines() if "STA-1651" in line]
+        return len(lines), any("message limit" in line for line in lines)
+
+    def check_spef_warnings(self, stem):
+        count, capped = self.spef_warnings(stem)
+        if count:
+            raise RoundError(f"{stem}: {count} STA-1651 lines{' (message limit reached)' if capped else ''}, "
+                             "parasitics that do not match the netlist")
+
+    # EXTRACTION
+    def extract(self):
+        processes = []
+        for corner in CORNERS:
+            log = open(self.logs / f"spef_{corner}.log", "w")
+            environment = dict(os.environ, HMF_CORNER=corner, HMF_DB=str(self.start / "6_final.odb"),
+                               HMF_HANDOFF=str(self.spef_dir), FLOW_HOME=str(self.options.flow_home))
+            command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(self.options.extract_threads),
+                       str(ROOT / "scripts/spef.tcl")]
+            processes.append((corner, subprocess.Popen(command, env=environment, stdout=log,
+                                                       stderr=subprocess.STDOUT), log))
+        failed = []
+        for corner, process, log in processes:
+            code = process.wait()
+            log.close()
+            text = read_text(self.logs / f"spef_{corner}.log")
+            if code != 0 or not re.search(r"^Parasitics: wrote", text, re.M):
+                failed.append(corner)
+                print("\n".join(text.splitlines()[-10:]), flush=True)
+        if failed:
+            raise RoundError(f"extraction failed at {' '.join(failed)}, see {self.logs}/spef_*.log")
+        for corner in CORNERS:
+            self.check_spef_warnings(f"spef_{corner}")
+
+    # STEPS BEFORE THE REPAIRS
+    def pre_step(self, step, source):
+        target = self.objects / step / "6_final.odb"
+        target.parent.mkdir(parents=True, exist_ok=True)
+        stem = f"6_0_eco_{step}"
+        self.run(self.session(f"scripts/eco_{step}.tcl", stem, self.options.cores, CORNERS="slow",
+                              **PRE_STEP_SETTINGS.get(step, {}), HMF_DB=source / "6_final.odb", HMF_OUT=target),
+                 stem)
+        self.check_spef_warnings(stem)
+        if not target.exists():
+            raise RoundError(f"{stem} wrote no {target}")
+        return target.parent
+
+    # REPAIRS
+    def repair(self, step, source):
+        stem = f"6_0_eco_{step}"
+        corners = {"CORNERS": "slow"} if step == "setup" else {}
+        self.run(self.session("flow/eco.tcl", stem, self.options.cores, **corners, HMF_ECO_FROM=source,
+                              HMF_ECO_STEP=step), stem)
+        self.check_spef_warnings(stem)
+        if not (self.results / f"{stem}.odb").exists():
+            raise RoundError(f"{stem} wrote no {stem}.odb")
+
+    # TIMING OF EVERY MODE
+    def time_modes(self, step):
+        processes = []
+        for mode in MODES:
+            stem = f"6_0_timing_{step}_{mode}"
+            command = self.session("scripts/eco_timing.tcl", stem, self.options.timing_threads, HMF_ECO_STEP=step,
+                                   HMF_MODE=mode, HMF_DB=self.results / f"6_0_eco_{step}.odb")
+            processes.append((stem, subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)))
+        codes = [(stem, process.wait()) for stem, process in processes]
+        for stem, code in codes:
+            if code != 0:
+                raise RoundError(f"{stem} failed (exit {code}), see {self.logs / stem}.log")
+            lines = [line for line in read_text(self.logs / f"{stem}.log").splitlines()
+                     if line.startswith("ECO timing")]
+            if len(lines) != len(CORNERS):
+                raise RoundError(f"{stem}: {len(lines)} ECO timing lines, expected {len(CORNERS)}")
+            print("\n".join(lines), flush=True)
+            self.check_spef_warnings(stem)
+
+    # ROUTE
+    def route(self, source):
+        stem = "6_0_eco_route"
+        self.run(self.session("flow/eco.tcl", stem, self.options.cores, HMF_ECO_FROM=source, HMF_ECO_STEP="route"),
+                 stem)
+        self.check_spef_warnings(stem)
+        if not (self.results / "6_1_fill.odb").exists():
+            raise RoundError(f"{stem} wrote no 6_1_fill.odb")
+
+    # FINAL REPORT AND GDS
+    def report_and_gds(self):
+        self.run(self.orfs("do-6_report", "do-gds", cores=self.options.cores), "final report and GDS")
+        self.check_spef_warnings("6_report")
+        for name in ("6_final.odb", "6_final.gds"):
+            if not (self.results / name).exists():
+                raise RoundError(f"final report and GDS wrote no {name}")
+
+    # SUMMARY
+    def write_summary(self, began):
+        lines = []
+        for pattern in ("6_0_eco_*.log", "6_0_timing_*.log"):
+            for log in sorted(self.logs.glob(pattern)):
+                lines += [line for line in read_text(log).splitlines() if line.startswith("ECO")]
+        for log in sorted(self.logs.glob("*.log")):
+            count, capped = self.spef_warnings(log.stem)
+            lines.append(f"ECO STA-1651 {log.stem}: {count}{' (message limit reached)' if capped else ''}")
+        times = [f"ECO time {label}: {seconds:.0f} s" for label, seconds in self.times]
+        times.append(f"ECO time round: {time.monotonic() - began:.0f} s")
+        (self.results / "eco_times.txt").write_text("\n".join(times) + "\n")
+        (self.results / "eco_summary.txt").write_text("\n".join(lines + times) + "\n")
+
+    # ROUND
+    def bring_up_to_date(self, previous_hash):
+        expected = self.input_hash(previous_hash)
+        done = self.results / "eco.sha"
+        if done.exists() and read_text(done).strip() == expected and (self.results / "6_final.gds").exists():
+            now = time.time()
+            for path in self.results.rglob("*"):
+                if path.is_file():
+                    os.utime(path, (now, now))
+            print(f"ECO {self.name}: up to date", flush=True)
+            return expected
+        if not (self.start / "6_final.odb").exists():
+            raise RoundError(f"the starting database {self.start / '6_final.odb'} is missing")
+
+        began = time.monotonic()
+        for folder in (self.results, self.objects, self.logs, self.reports):
+            shutil.rmtree(folder, ignore_errors=True)
+        self.results.mkdir(parents=True)
+        self.logs.mkdir(parents=True)
+
+        self.stage(f"extraction at {' '.join(CORNERS)}", self.extract)
+        source = self.start
+        for step in self.entry["pre_steps"]:
+            source = self.stage(f"step {step}", lambda: self.pre_step(step, source))
+        for step in STEPS:
+            self.stage(f"step {step}", lambda: self.repair(step, source))
+            self.stage(f"timing after {step}", lambda: self.time_modes(step))
+        self.stage("route", lambda: self.route(source))
+        self.stage("final report and GDS", self.report_and_gds)
+
+        self.write_summary(began)
+        done.write_text(expected + "\n")
+        print(f"ECO {self.name}: done in {time.monotonic() - began:.0f} s", flush=True)
+        return expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Brings an ECO round up to date, and the rounds before it.")
+    parser.add_argument("round", choices=[entry["name"] for entry in ROUNDS])
+    parser.add_argument("--work-home", type=Path, default=ROOT / "build/flow")
+    parser.add_argument("--flow-home", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
+    parser.add_argument("--cores", type=int, default=8, help="threads of the step, report and GDS sessions")
+    parser.add_argument("--timing-threads", type=int, default=2, help="threads of each of the three timing sessions")
+    parser.add_argument("--extract-threads", type=int, default=4, help="threads of each of the three extractions")
+    parser.add_argument("--alone", action="store_true",
+                        help="run this round only, on the layout that the round before it left")
+    options = parser.parse_args()
+    options.work_home = options.work_home.resolve()
+    options.pdk_root = os.environ.get("PDK_ROOT", "")
+
+    names = [entry["name"] for entry in ROUNDS]
+    last = names.index(options.round)
+    first = last if options.alone else 0
+    name = names[first]
+    try:
+        if not options.pdk_root:
+            raise RoundError("PDK_ROOT is not set")
+        if not (options.flow_home / "Makefile").exists():
+            raise RoundError(f"no ORFS Makefile in {options.flow_home}")
+        previous = names[first - 1] if first else "base"
+        previous_hash = read_text(variant_folder(options.work_home, "results", previous) / "eco.sha").strip() \
+            if first else ""
+        for entry in ROUNDS[first:last + 1]:
+            name = entry["name"]
+            previous_hash = Round(entry, previous, options).bring_up_to_date(previous_hash)
+            previous = name
+    except (RoundError, OSError) as error:
+        print(f"ECO {name}: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
