@@ -4,15 +4,18 @@
 namespace eval hmf_clock_tree {
   variable clock_port clk
   # Instance name prefixes given by the step that placed each clock buffer
+  # The ECO rounds put their own name first (eco1_, eco2_, eco3_, eco_).
   variable origins {
-    clkbuf_*         tree
-    delaybuf_*       {tree delay}
-    bist_delay_*     {flow BIST delay}
-    macro_clock_*    {flow macro clock}
-    eco_bist_delay_* {ECO BIST delay}
-    eco_clock_slew_* {ECO clock}
+    clkbuf_*          tree
+    delaybuf_*        {tree delay}
+    bist_delay_*      {flow BIST delay}
+    clock_delay_*     {flow delay}
+    clock_slew_*      {flow slew}
+    macro_clock_*     {flow macro clock}
+    eco*_bist_delay_* {ECO BIST delay}
+    eco*_clock_slew_* {ECO clock}
   }
-  variable delay_origins {{tree delay} {flow BIST delay} {ECO BIST delay}}
+  variable delay_origins {{tree delay} {flow delay} {flow BIST delay} {ECO BIST delay}}
 }
 
 proc hmf_clock_tree::kind_of {master} {
@@ -219,8 +222,9 @@ proc members {cells row} {
 set lines {}
 lappend lines "Clock tree cells by database, counted by scripts/clock_tree_counts.tcl from the instance names and"
 lappend lines "masters of each database. Clock buffers are the buffers and inverters on the nets traced from port clk"
-lappend lines "that drive a load, by the step whose name prefix they carry. Delay buffers are the tree builder's and"
-lappend lines "the flow's and ECO's BIST delay buffers. Hold cells are sg13g2_dlygate* cells and buffers named hold<n>."
+lappend lines "that drive a load, by the step whose name prefix they carry. Delay buffers are the tree builder's"
+lappend lines "(delaybuf_*), the flow's behind the gates (clock_delay_*) and the flow's and ECO's BIST delay buffers."
+lappend lines "Hold cells are sg13g2_dlygate* cells and buffers named hold<n>."
 lappend lines ""
 set width [expr {max(14, [tcl::mathfunc::max {*}[lmap label $labels {string length $label}]] + 1)}]
 set header [format "%-28s" class]

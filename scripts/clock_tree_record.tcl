@@ -137,6 +137,17 @@ proc difference {late early} {
   return [expr {$late - $early}]
 }
 
+proc nanoseconds {value} {
+  return [expr {$value eq "" ? "-" : [format "%.3f ns" $value]}]
+}
+
+proc verdict {figure limit} {
+  if {$figure eq ""} {
+    return "no figure"
+  }
+  return [expr {$figure <= $limit ? "met" : "missed"}]
+}
+
 proc microns {value} {
   return [format %.1f [expr {double($value) / $::dbu}]]
 }
@@ -350,6 +361,123 @@ proc collect {} {
   return $result
 }
 
+# TARGETS IN THE FUNCTIONAL MODE
+# Read before mbist_mode is lifted below. Registers and macro clock pins are taken as the clock report takes
+# them; the BIST controller's registers have no arrival in this mode and stay out of the spread.
+set slew_limit 0.150
+
+proc functional_arrival {pin} {
+  if {[llength [get_property $pin clocks]] == 0} {
+    return ""
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc slew {cell pin} {
+  set sta_pin [get_pins -quiet $cell/$pin]
+  if {[llength $sta_pin] != 1} {
+    lappend ::failures "no timing pin $cell/$pin"
+    return ""
+  }
+  set values {}
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $sta_pin $property]
+    if {$value ne "" && $value ne "INF" && $value > 0 && $value < 1e6} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    lappend ::failures "no slew at $cell/$pin"
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+set register_arrival [dict create]
+set register_clocks [dict create]
+set unclocked [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match sg13g2_*lgcp* $master] || $master in $hmf_srams} {
+    continue
+  }
+  set value [functional_arrival $pin]
+  if {$value eq ""} {
+    set unit [sink_unit [[sta::sta_to_db_pin $pin] getInst]]
+    dict incr unclocked [expr {$unit eq "" ? "shared" : $unit}]
+    continue
+  }
+  dict set register_arrival [get_full_name $pin] $value
+  foreach clock [get_property $pin clocks] {
+    dict incr register_clocks [get_name $clock]
+  }
+}
+if {[dict size $register_arrival] == 0} {
+  lappend failures "no register clock pin has an arrival in the functional mode"
+}
+
+set spread_arrival $register_arrival
+set macro_fanin {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set pin_name [$mterm getName]
+    if {![string match *_CLK $pin_name] || [string match *BIST_CLK $pin_name]} {
+      continue
+    }
+    set port [string range $pin_name 0 end-4]
+    set clock_pin [get_pins -quiet $name/$pin_name]
+    set value [expr {[llength $clock_pin] == 1 ? [functional_arrival $clock_pin] : ""}]
+    if {$value ne ""} {
+      dict set spread_arrival $name/$pin_name $value
+    }
+    set data_pins [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_BM* \
+      $name/${port}_MEN $name/${port}_WEN $name/${port}_REN]]
+    set fanin {}
+    if {[llength $data_pins]} {
+      foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+        set start_name [get_full_name $start]
+        if {[dict exists $register_arrival $start_name]} {
+          lappend fanin [dict get $register_arrival $start_name]
+        }
+      }
+    }
+    if {$value eq "" || [llength $fanin] == 0} {
+      lappend failures "macro clock pin $name/$pin_name has no arrival or no timed fan-in register in the\
+        functional mode"
+      continue
+    }
+    set fanin_mean [mean $fanin]
+    lappend macro_fanin [list $name/$pin_name $value [llength $fanin] $fanin_mean [expr {$value - $fanin_mean}]]
+  }
+}
+set macro_fanin [lsort -index 0 -dictionary $macro_fanin]
+
+set spread ""
+if {[dict size $spread_arrival]} {
+  set spread_order [lsort -real -stride 2 -index 1 $spread_arrival]
+  set earliest [lrange $spread_order 0 1]
+  set latest [lrange $spread_order end-1 end]
+  set spread [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+}
+
+set functional_gate_slew {}
+dict for {cell cell_kind} $kind {
+  if {$cell_kind eq "gate"} {
+    set value [slew $cell [dict get $input $cell]]
+    if {$value ne ""} {
+      lappend functional_gate_slew [list $cell/[dict get $input $cell] $value]
+    }
+  }
+}
+
 # The functional constraints hold mbist_mode at 0, which stops the BIST controller's clock at its gate. Pins
 # without an arrival are read again with the case lifted, as the flow does when it delays that clock.
 collect
@@ -423,6 +551,54 @@ proc gate_above {cell} {
     }
   }
   return $above
+}
+
+# DELAY BUFFERS AHEAD OF GATES
+set delay_patterns {delaybuf_* clock_delay_* *bist*delay* eco_*}
+set ahead_of_gates {}
+dict for {cell cell_kind} $kind {
+  if {$cell_kind ni {buffer inverter} || ![dict exists $gates_below $cell]} {
+    continue
+  }
+  foreach pattern $delay_patterns {
+    if {[string match $pattern $cell]} {
+      lappend ahead_of_gates $cell
+      break
+    }
+  }
+}
+set ahead_of_gates [lsort -dictionary $ahead_of_gates]
+
+# SLEW AT EVERY CLOCK PIN
+set slew_classes {{tree buffer pins} {delay buffer pins} {gate CLK pins} {gate GCLK pins} {register clock pins}
+  {macro clock pins}}
+set slews [dict create]
+set gate_slew [dict create]
+dict for {cell cell_kind} $kind {
+  switch $cell_kind {
+    gate {
+      set clock_in [slew $cell [dict get $input $cell]]
+      set clock_out [slew $cell [dict get $output $cell]]
+      dict lappend slews {gate CLK pins} [list $cell/[dict get $input $cell] $clock_in]
+      dict lappend slews {gate GCLK pins} [list $cell/[dict get $output $cell] $clock_out]
+      dict set gate_slew $cell [list $clock_in $clock_out]
+    }
+    dummy {
+      dict lappend slews {tree buffer pins} [list $cell/[dict get $input $cell] [slew $cell [dict get $input $cell]]]
+    }
+    default {
+      set class [expr {[hmf_clock_tree::origin_of $cell] in $hmf_clock_tree::delay_origins ? \
+        {delay buffer pins} : {tree buffer pins}}]
+      foreach pin [list [dict get $input $cell] [dict get $output $cell]] {
+        dict lappend slews $class [list $cell/$pin [slew $cell $pin]]
+      }
+    }
+  }
+}
+foreach record $records {
+  lassign $record cell pin net unit type
+  set class [expr {$type eq "register" ? {register clock pins} : {macro clock pins}}]
+  dict lappend slews $class [list $cell/$pin [slew $cell $pin]]
 }
 
 # DELAY-ONLY BUFFERS
@@ -766,6 +942,43 @@ foreach entry [lsort -index 0 $gate_spans] {
 }
 lappend lines ""
 
+lappend lines "SLEW"
+lappend lines "Late slew, the larger of rise and fall, in ns at every pin of the clock tree, read with mbist_mode"
+lappend lines "free so that the pins behind the BIST controller's gate have one (no other pin's slew depends on"
+lappend lines "it). Tree buffer pins are the inputs and outputs of the tree's buffers and inverters other than delay"
+lappend lines "buffers (those of COUNTS), and the inputs of the dummy loads. Macro clock pins include A_BIST_CLK and"
+lappend lines "B_BIST_CLK."
+lappend lines [format "%-20s %6s %7s %6s  %s" class pins worst over "worst pin"]
+set all_over 0
+set all_pins 0
+foreach class $slew_classes {
+  set entries [expr {[dict exists $slews $class] ? [dict get $slews $class] : {}}]
+  set entries [lmap entry $entries {expr {[lindex $entry 1] eq "" ? [continue] : $entry}}]
+  if {[llength $entries] == 0} {
+    lappend failures "no $class with a slew"
+    lappend lines [format "%-20s %6d %7s %6s  %s" $class 0 - - -]
+    continue
+  }
+  set worst [lindex [lsort -real -decreasing -index 1 $entries] 0]
+  set over [llength [lmap entry $entries {expr {[lindex $entry 1] > $slew_limit ? 1 : [continue]}}]]
+  incr all_over $over
+  incr all_pins [llength $entries]
+  lappend lines [format "%-20s %6d %s %6d  %s" $class [llength $entries] [number [lindex $worst 1]] $over \
+    [lindex $worst 0]]
+}
+lappend lines [format "%-20s %6d %7s %6d" "all clock pins" $all_pins "" $all_over]
+lappend lines "Over is the number of pins over [format %.3f $slew_limit] ns."
+lappend lines ""
+lappend lines "Clock gates on the tree ([dict size $gate_slew]), slew at CLK and GCLK:"
+lappend lines [format "%-36s %-16s %7s %7s" gate master CLK GCLK]
+foreach cell [lsort -dictionary [dict keys $gate_slew]] {
+  lassign [dict get $gate_slew $cell] clock_in clock_out
+  set master [[[$block findInst $cell] getMaster] getName]
+  lappend lines [format "%-36s %-16s %s %s%s" $cell $master [number $clock_in] [number $clock_out] \
+    [expr {$clock_in ne "" && $clock_in > $slew_limit ? "  over" : ""}]]
+}
+lappend lines ""
+
 lappend lines "COUNTS"
 set classes [dict create]
 dict for {name entry} $census {
@@ -786,9 +999,112 @@ foreach class {{clock buffer} {delay buffer} {dummy load} {clock gate} {hold cel
   }] ", "]
   lappend lines [format "%-14s %5d  %s" $class [llength $masters] $text]
 }
-lappend lines "Delay buffers are the tree builder's (delaybuf_*) and the BIST delay buffers of the flow and the ECO."
-lappend lines "Hold cells are sg13g2_dlygate* cells and buffers named hold<n>. Antenna cells on clock nets:\
- [llength $hmf_clock_tree::diodes]."
+lappend lines "Delay buffers are the tree builder's (delaybuf_*), the flow's behind the gates (clock_delay_*) and the"
+lappend lines "BIST delay buffers of the flow and the ECO. Hold cells are sg13g2_dlygate* cells and buffers named"
+lappend lines "hold<n>. Antenna cells on clock nets: [llength $hmf_clock_tree::diodes]."
+lappend lines ""
+lappend lines "Clock buffers by the step that placed them (instance name prefix):"
+set by_origin [dict create]
+dict for {name entry} $census {
+  lassign $entry class master origin
+  if {$class eq "clock buffer"} {
+    dict lappend by_origin $origin $master
+  }
+}
+set origin_rows {}
+foreach {pattern origin} $hmf_clock_tree::origins {
+  lappend origin_rows [list $origin "$origin ($pattern)"]
+}
+lappend origin_rows {other other}
+foreach row $origin_rows {
+  lassign $row origin label
+  set masters [expr {[dict exists $by_origin $origin] ? [dict get $by_origin $origin] : {}}]
+  if {$origin eq "other" && [llength $masters] == 0} {
+    continue
+  }
+  set by_master [dict create]
+  foreach master $masters {
+    dict incr by_master $master
+  }
+  set text [join [lmap master [lsort -dictionary [dict keys $by_master]] {
+    format "%s %d" $master [dict get $by_master $master]
+  }] ", "]
+  lappend lines [string trimright [format "%-36s %5d  %s" $label [llength $masters] $text]]
+}
+set tree_gates [llength [lmap {cell cell_kind} $kind {expr {$cell_kind eq "gate" ? $cell : [continue]}}]]
+set all_gates [llength [lmap {name entry} $census {expr {[lindex $entry 0] eq "clock gate" ? $name : [continue]}}]]
+lappend lines "Clock gates on the tree traced from port clk: $tree_gates of $all_gates."
+lappend lines ""
+
+lappend lines "TARGETS"
+lappend lines "Read in the functional mode: constraints/func.sdc as it is, with mbist_mode held at 0. A missed"
+lappend lines "target is a figure of this record; the last line says only whether the record could be made. The gate"
+lappend lines "clock pin slew is judged at the typ corner and printed at every corner."
+set target_format "%-34s %10s %10s  %s"
+lappend lines [format $target_format target figure limit verdict]
+lappend lines [format $target_format "clock spread" [nanoseconds $spread] [nanoseconds 0.5] [verdict $spread 0.5]]
+set macro_late ""
+if {[llength $macro_fanin]} {
+  set macro_order [lsort -real -index 4 $macro_fanin]
+  set macro_early_entry [lindex $macro_order 0]
+  set macro_late_entry [lindex $macro_order end]
+  set macro_late [lindex $macro_late_entry 4]
+}
+lappend lines [format $target_format "macro clock late on its fan-in" [nanoseconds $macro_late] \
+  [nanoseconds 0.25] [verdict $macro_late 0.25]]
+lappend lines [format $target_format "delay buffers ahead of gates" [llength $ahead_of_gates] 0 \
+  [verdict [llength $ahead_of_gates] 0]]
+set gate_worst ""
+if {[llength $functional_gate_slew]} {
+  set gate_worst_entry [lindex [lsort -real -decreasing -index 1 $functional_gate_slew] 0]
+  set gate_worst [lindex $gate_worst_entry 1]
+}
+set gate_verdict [expr {$corner eq "typ" ? [verdict $gate_worst $slew_limit] : "judged at typ only"}]
+lappend lines [format $target_format "gate clock pin slew ($corner)" [nanoseconds $gate_worst] \
+  [nanoseconds $slew_limit] $gate_verdict]
+lappend lines ""
+
+set clock_text [join [lmap {clock count} $register_clocks {format "%s %d" $clock $count}] ", "]
+set macro_count [expr {[dict size $spread_arrival] - [dict size $register_arrival]}]
+set register_count [dict size $register_arrival]
+lappend lines "Clock spread, the largest minus the smallest arrival over $register_count register clock pins"
+lappend lines "($clock_text) and $macro_count macro A_CLK and B_CLK pins with an arrival:"
+if {$spread ne ""} {
+  lappend lines [format "  latest   %s %s" [number [lindex $latest 1]] [lindex $latest 0]]
+  lappend lines [format "  earliest %s %s" [number [lindex $earliest 1]] [lindex $earliest 0]]
+}
+set unclocked_text [join [lmap {unit count} $unclocked {format "%s %d" $unit $count}] ", "]
+if {$unclocked_text eq ""} {
+  set unclocked_text none
+}
+lappend lines "Register clock pins left out without an arrival: $unclocked_text. The BIST controller's clock stops"
+lappend lines "at its gate with mbist_mode at 0, so the spread leaves it out; ARRIVAL BY GROUP reads it with"
+lappend lines "mbist_mode free."
+lappend lines ""
+lappend lines "Macro functional clock pins against the mean arrival of the registers in their input fan-in (address,"
+lappend lines "data, byte mask and enables), as the clock report computes it; late = arrival - mean."
+lappend lines [format "%-40s %8s %6s %8s %8s" pin arrival regs mean late]
+foreach entry $macro_fanin {
+  lassign $entry pin value count fanin_mean late
+  lappend lines [format "%-40s %s %6d %s %s" $pin [number $value 8] $count [number $fanin_mean 8] [number $late 8]]
+}
+if {$macro_late ne ""} {
+  lappend lines [format "Latest against its fan-in: %s, %.3f ns." [lindex $macro_late_entry 0] $macro_late]
+  lappend lines [format "Earliest against its fan-in: %s, %.3f ns." [lindex $macro_early_entry 0] \
+    [lindex $macro_early_entry 4]]
+}
+lappend lines ""
+lappend lines "Delay buffers ahead of a gate, the buffers named [join $delay_patterns {, }] on the clock"
+lappend lines "tree whose clock reaches a gate's CLK pin (positions ahead and between in DELAY-ONLY BUFFERS):\
+ [expr {[llength $ahead_of_gates] ? [llength $ahead_of_gates] : "none"}]."
+for {set index 0} {$index < [llength $ahead_of_gates]} {incr index 3} {
+  set row [lmap cell [lrange $ahead_of_gates $index [expr {$index + 2}]] {format %-36s $cell}]
+  lappend lines [string trimright "  [join $row]"]
+}
+if {$gate_worst ne ""} {
+  lappend lines [format "Gate CLK pin with the largest slew in the functional mode: %s, %.3f ns." \
+    [lindex $gate_worst_entry 0] $gate_worst]
+}
 lappend lines ""
 
 set failures [lsort -unique $failures]
