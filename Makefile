@@ -182,7 +182,9 @@ views:
 	python3 scripts/views_manifest.py --handoff $(HANDOFF) --gds $(FINAL_GDS) --database $(FINAL_DB)
 
 # OWN CHECKS
-# Each check runs, and the target fails at the end if any of them failed. The stricter antenna deck runs in
+# Each check runs, and the target fails at the end if any of them failed. The clock tree record fails the
+# checks when it misses one of the tree's targets (spread, macros against their launch registers, delay
+# buffers ahead of gates at the slow corner, gate clock pin slew at the typical one). The stricter antenna deck runs in
 # the background from the start, since it takes the longest.
 CHECK_MODES := func shift bist
 
@@ -197,6 +199,13 @@ own-checks:
 	  done; \
 	done; \
 	python3 scripts/clock_summary.py $(CHECKS) --corners "$(VIEW_CORNERS)" || status=1; \
+	for corner in slow typ; do \
+	  HMF_DB=$(FINAL_DB) HMF_CORNER=$$corner HMF_REPORT=$(CHECKS)/clock_tree_$$corner.txt $(CHECK_OPENROAD) \
+	    scripts/clock_tree_record.tcl > $(CHECKS)/clock_tree_$$corner.log 2>&1 || { tail $(CHECKS)/clock_tree_$$corner.log; status=1; }; \
+	  sed -n '/^target /,/^$$/p' $(CHECKS)/clock_tree_$$corner.txt > $(CHECKS)/clock_tree_targets_$$corner.txt; \
+	  cat $(CHECKS)/clock_tree_targets_$$corner.txt; \
+	  grep -q '^target ' $(CHECKS)/clock_tree_targets_$$corner.txt && ! grep -q ' missed$$' $(CHECKS)/clock_tree_targets_$$corner.txt || status=1; \
+	done; \
 	HMF_DB=$(FINAL_DB) HMF_CHECKS=$(CHECKS) $(CHECK_OPENROAD) scripts/check_utilization.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top hailsham_mf --report $(CHECKS)/topmetal2.txt || status=1; \
 	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v $(RESULTS)/scan_chains.txt --out build/gatecheck/scan --jobs 3 || status=1; \

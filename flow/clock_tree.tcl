@@ -6,6 +6,7 @@
 namespace eval hmf_tree {
   variable delay_cell sg13g2_buf_2
   variable tolerance 0.05
+  variable prefix clock_delay
   variable count 0
 }
 
@@ -57,6 +58,7 @@ proc hmf_tree::pin_name {iterm} {
 }
 
 # Clock sinks below a net through the tree's repeaters: register and macro clock pins, and gate clock pins.
+# Antenna diodes are no sinks.
 proc hmf_tree::sinks_below {net} {
   set registers {}
   set gates {}
@@ -65,6 +67,9 @@ proc hmf_tree::sinks_below {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      continue
+    }
     if {[is_gate $inst]} {
       lappend gates $inst
     } elseif {[is_repeater $inst]} {
@@ -93,7 +98,7 @@ proc hmf_tree::entries_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_gate $inst]} {
+    if {[is_gate $inst] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
       continue
     }
     if {[is_repeater $inst]} {
@@ -119,7 +124,7 @@ proc hmf_tree::entries_below {net} {
 proc hmf_tree::loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
     }
   }
@@ -234,6 +239,7 @@ proc hmf_tree::remove_delay_ahead_of_gates {} {
 # each entry. The buffers are named after the group, so that the balance can find them again.
 proc hmf_tree::delay_group {group} {
   variable delay_cell
+  variable prefix
   variable count
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -251,7 +257,10 @@ proc hmf_tree::delay_group {group} {
       set sum_y [expr {$sum_y + $y}]
     }
     set n [llength $iterms]
-    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $delay_cell clock_delay_$count \
+    while {[$block findInst ${prefix}_$count] ne "NULL" || [$block findNet ${prefix}_${count}_net] ne "NULL"} {
+      incr count
+    }
+    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $delay_cell ${prefix}_$count \
       [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     incr count
@@ -274,7 +283,7 @@ proc hmf_tree::chain_delays {group count} {
     set taken 0
     while {$taken < $count} {
       set inst [$iterm getInst]
-      if {![string match clock_delay_* [$inst getName]]} {
+      if {![string match *clock_delay_* [$inst getName]]} {
         break
       }
       lappend names [$inst getName]
@@ -290,11 +299,8 @@ proc hmf_tree::chain_delays {group count} {
   return $names
 }
 
-# Each group is brought to the latest group's mean as read before the first buffer, within the tolerance. The
-# number of buffers a round follows the delay that the group's last change gave, at first step_ns a buffer; a
-# group that went past the target loses buffers nearest its source.
+# The tree step brings each group to the latest group's mean as read before the first buffer.
 proc hmf_tree::balance {step_ns} {
-  variable tolerance
   estimate_parasitics -placement
   set means [dict create]
   dict for {name group} [groups] {
@@ -304,7 +310,33 @@ proc hmf_tree::balance {step_ns} {
     }
     dict set means $name $m
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  balance_to [tcl::mathfunc::max {*}[dict values $means]] $step_ns {estimate_parasitics -placement}
+}
+
+# Mean arrival over the clock pins of every group.
+proc hmf_tree::register_mean {} {
+  set values {}
+  dict for {name group} [groups] {
+    foreach iterm [dict get $group registers] {
+      set a [arrival [get_pins -quiet [pin_name $iterm]]]
+      if {$a ne ""} {
+        lappend values $a
+      }
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 952 "Clock tree: no clock pin has an arrival."
+  }
+  return [mean $values]
+}
+
+# Each group is brought to the target within the tolerance. The number of buffers a round follows the delay
+# that the group's last change gave, at first step_ns a buffer; a group past the target loses buffers nearest
+# its source. After each round's edits the command refresh gives the parasitics again. With shared_only set,
+# only the groups behind a gate that drives no other gate are changed, so that no net of the root's tree is.
+proc hmf_tree::balance_to {target step_ns refresh {shared_only 0}} {
+  variable tolerance
+  set means [dict create]
   set steps [dict create]
   set added [dict create]
   for {set round 0} {$round < 12} {incr round} {
@@ -312,6 +344,9 @@ proc hmf_tree::balance {step_ns} {
     set late [dict create]
     set out {}
     dict for {name group} $groups {
+      if {$shared_only && ![dict get $group shared]} {
+        continue
+      }
       set m [group_mean $group]
       if {[dict exists $added $name] && [dict get $added $name] != 0} {
         set step [expr {($m - [dict get $means $name]) / [dict get $added $name]}]
@@ -349,10 +384,11 @@ proc hmf_tree::balance {step_ns} {
       }
       dict set added $name $n
     }
-    estimate_parasitics -placement
+    {*}$refresh
   }
-  dict for {name m} $means {
-    puts [format "Clock tree: group %-36s %5d pins, mean %.3f ns" $name [llength [dict get $groups $name registers]] $m]
+  dict for {name group} $groups {
+    puts [format "Clock tree: group %-36s %5d pins, mean %.3f ns" $name [llength [dict get $group registers]] \
+      [group_mean $group]]
   }
 }
 
@@ -360,10 +396,10 @@ proc hmf_tree::balance {step_ns} {
 # Register, macro and gate clock pins over their limit get a buffer beside each group of them on one net. The
 # gates take a lower limit and a buffer each, since they sit apart at the ends of the root's long nets and a
 # slow edge there adds to the whole subtree below.
-proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns} {
+proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
+  {*}$parasitics
   set slow [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -399,7 +435,9 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns} {
       set sum_y [expr {$sum_y + $y}]
     }
     set n [llength $iterms]
-    set buffer [hmf_buffers::insert [$block findNet $net] $iterms sg13g2_buf_8 clock_slew_$buffers \
+    variable prefix
+    set name [string map {clock_delay clock_slew} $prefix]_$buffers
+    set buffer [hmf_buffers::insert [$block findNet $net] $iterms sg13g2_buf_8 $name \
       [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     puts [format "Clock tree: %d clock pins on %s over their slew limit, buffered" $n $net]

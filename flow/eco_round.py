@@ -28,9 +28,10 @@ ROUNDS = [
     # -0.054 ns at the fast corner where sign-off read -0.103 ns on the same path.
     {"name": "eco1", "hold_margin": "0.08", "settings": {}, "pre_steps": ["diodes", "loads"]},
     # The first round's repairs and antenna diodes are routed with its last step, so only this round's
-    # extraction sees their wires. The same repairs on that layout, with its loads sized first. This round's
-    # layout is the final one.
-    {"name": "eco", "hold_margin": "0.08", "settings": {}, "pre_steps": ["loads"]},
+    # extraction sees their wires. Before the same repairs on that layout, the clock groups behind the gates
+    # are balanced again on the routed wires (scripts/eco_clock.tcl), which the tree step, working on
+    # placement estimates, cannot see, and the loads are sized. This round's layout is the final one.
+    {"name": "eco", "hold_margin": "0.08", "settings": {}, "pre_steps": ["clock", "loads"]},
 ]
 
 # SETTINGS

@@ -5,8 +5,8 @@
 # extraction read 0.308 pF of wire on that net. This step reads the round's extraction at the slow corner
 # (CORNERS=slow), where loads and slews are largest, with placement estimates for any net that an earlier
 # step of the round changed, and sizes up the driver of each pin that breaks its load or slew limit
-# there: a buffer or inverter to the size HMF_LOADS_SIZE of its kind. A driver that is not a buffer or an
-# inverter, or is already that size or larger, is listed and left, and the step fails. The nets on the sized
+# there: a buffer or inverter to the size HMF_LOADS_SIZE of its kind, a logic cell to the strongest drive of
+# its kind. A driver that is already that size or larger is listed and left, and the step fails. The nets on the sized
 # cell lose their wires, so that the round's route step routes them again. Reads HMF_DB and the extraction
 # in HMF_ECO_SPEF_DIR, writes HMF_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -71,11 +71,25 @@ set left {}
 dict for {name reason} $drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive] || $drive >= $size} {
+  set target ""
+  if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive]} {
+    if {$drive < $size} {
+      set target ${kind}_$size
+    }
+  } elseif {[regexp {^(sg13g2_.+)_(\d+)$} $master -> kind drive]} {
+    # Logic cells take the strongest drive of their kind that the kit has.
+    foreach other [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
+      if {[regexp "^[string map {. \\.} $kind]_(\\d+)\$" [$other getName] -> other_drive] && $other_drive > $drive &&
+          [$other getName] ni $::env(DONT_USE_CELLS)} {
+        set drive $other_drive
+        set target [$other getName]
+      }
+    }
+  }
+  if {$target eq ""} {
     lappend left "$name ($master, $reason)"
     continue
   }
-  set target ${kind}_$size
   replace_cell $name $target
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
