@@ -10,7 +10,9 @@ second full pass (*Runs*, second full pass). Rows K1 to K6 are closure findings 
 changed the flow or the ECO, each read from the second pass's sign-off reports or from a
 trial of the change, and answered by the third pass (*Runs*, closure). Each
 of them held for the architecture as first written and is fixed in *Hailsham-MF
-specification* and *Hailsham-MF interface*. Run names refer to the test plan in the
+specification* and *Hailsham-MF interface*. Rows T1 to T8 come from a reading of the
+clock change after release 1.0 (a macro gate in each lane, and the tree built in three
+parts) against the requirements and the changed specification. Run names refer to the test plan in the
 specification.
 
 .. list-table::
@@ -285,3 +287,70 @@ specification.
      - third pass, last ECO round (three drivers sized) and its whole ``make
        signoff`` at 0247a40: electrical passed (worst slew 0.547 ns against 0.595
        at an SRAM input), SIGNOFF PASS
+   * - T1
+     - The stream output budget (4.54 ns from the output register to the east pins) has
+       no clock latency term, so a balance that delays the merger's output registers to
+       the latest group's mean would eat into it.
+     - minor
+     - None needed: sign-off counts the port budgets from the mean clock arrival at the
+       registers, and the flow reads the constraints again after the balance. The
+       port skew check holds the port registers within 300 ps of that mean.
+     - sign-off slack and port skew on the routed layout
+   * - T2
+     - With the macros on a gate of their own at the root, a macro and its launch and
+       capture registers share only the root of the tree, so 5% OCV applies to about
+       2 ns more of unshared clock path on each side than under the lane gate.
+     - moderate
+     - Kept: the balance brings the mean arrival down from 3.66 ns to about 3.3 ns at
+       the slow corner, so the unshared latency is about that of release 1.0. The
+       hold repair of the flow sees the balanced tree.
+     - setup and hold at every corner and mode on the routed layout
+   * - T3
+     - The macro target is one-sided: a macro early against its launch registers
+       shortens the macro input setup paths, and nothing limits it but the spread.
+     - moderate
+     - The balance brings each macro group to the common mean within 50 ps, and the
+       clock record reports each macro against its launch registers on both sides.
+     - clock tree record, macros against their launch registers
+   * - T4
+     - A balance of group means leaves the spread inside a group (a tree across the
+       window rows, slew buffers on some sinks only, routing detours), and is made at
+       the slow corner only.
+     - moderate
+     - The balance runs after the slew buffers, and the last ECO round balances the
+       groups behind the gates again on the extracted wires. The spread inside the
+       groups that span a window macro row stays open (0.5 to 0.75 ns on the flow's
+       layout of the first run).
+     - clock tree record of the routed layout at the slow and typical corners, in
+       ``make own-checks``
+   * - T5
+     - If clusters mix gate clock pins with ungated registers, the root group's delay
+       has nowhere to go but ahead of a gate.
+     - moderate
+     - The root group's delay goes in ahead of the topmost buffers that serve
+       registers only, and ahead of each bare register clock pin on a net that also
+       leads to a gate, never on the shared net.
+     - the flow's clock tree step (no delay buffer leads to a gate)
+   * - T6
+     - The buf_2 delay chains are put in after the clock pin slew check, and the
+       requirements ask for the slew at every pin of the tree.
+     - moderate
+     - The clock tree record reads the slew at every pin of the tree on the routed
+       layout, and the last ECO round buffers the clock pins that routing left over
+       the tree step's limits.
+     - clock tree record at the slow and typical corners (the fast corner is not
+       read)
+   * - T7
+     - In idle the divider's gate opens every other cycle, so its output tree to the
+       register block gate switches, which the specification left out.
+     - minor
+     - The idle paragraph of the power plan names it.
+     - idle power of the power check
+   * - T8
+     - The one-lane run's window starts before both lanes' head fill has ended, so a
+       little of the other lane's fill is counted as one-lane power.
+     - minor
+     - None: the testbench and its windows are fixed for the power measurement. The
+       idle window starts after the fill, and the power check finds every macro enable
+       low in it.
+     - power check (idle window)

@@ -361,3 +361,108 @@ Not covered
   how often the gates close. Twelve antenna cells on clock nets of the final layout are left out of the loads.
 - The wire lengths are summed from the routed wire paths of each net. On ``base/5_2_route.odb`` that sum over every
   signal net gave 4,614,080 um, the detailed router's own total, which is the only check made of it.
+
+Macro gates and the tree built in three parts
+---------------------------------------------
+
+The reading above showed where the delay of release 1.0 builds up: the lane gate's tree ran across the macro
+rows to the macros and the five unit gates together, so the unit gates waited behind delay buffers, and 85
+delay buffers sat where they switch while the gates they feed are closed. The tree builder had also made every
+buffer the kit's largest. We changed three things.
+
+- RTL: a macro gate in each lane at the root, with the lane gate's enable, clocks the lane's macros
+  (commit aed016a). The lane gate now drives the five unit gates only.
+- The tree builder gets buf_4 cluster buffers, buf_4 and buf_8 segments and no dummy loads
+  (``flow/config.mk``).
+- ``flow/clock_tree.tcl`` after the tree: the tree builder's delay buffers that lead only to gates or sit on
+  the ungated tree are removed, clock pins over 0.15 ns of slew (gates 0.10 ns) at the slow corner are buffered,
+  and each group of sinks behind a gate that drives no other gate, the root's ungated registers included, is
+  delayed behind its gate with sg13g2_buf_2 to the latest group's mean within 50 ps.
+
+The last round of the ECO then balances the groups behind the gates again on the extracted wires and buffers
+the clock pins that routing left over the same limits (``scripts/eco_clock.tcl``).
+
+First run
+~~~~~~~~~
+
+The flow ran at commit ca57f55 with the tree step's balance as reworked in commit 498e027 (the same procedure,
+split so that the ECO can call it). In the tree step the balance removed 90 of the tree builder's delay buffers,
+kept 4 behind gates, buffered 19 groups of clock pins and put in 137 delay buffers behind the gates:
+
+::
+
+    Clock tree: 90 delay buffers ahead of clock gates or on the ungated tree removed, 4 behind gates kept
+    Clock tree: 19 clock pin groups buffered
+    Clock tree round 0: u_merger.u_gate.u_cell at 2.164 ns, target 3.397 ns, 10 delay buffers in
+    Clock tree: group u_merger.u_gate.u_cell                 797 pins, mean 3.350 ns
+    Clock tree: group u_lane1.u_walk_gate.u_cell            2035 pins, mean 3.364 ns
+
+Every group's mean came within 3.345 to 3.438 ns at the slow corner on the flow's wire estimates. The tree step
+inserted 17 hold buffers (840 in release 1.0), and global routing 5. The clock tree record of the flow's routed
+layout (``base/6_final.odb``, extracted) reads:
+
+===============================  ==============  ==============  ===================
+target (functional mode)         release 1.0     flow's layout   limit
+===============================  ==============  ==============  ===================
+spread, slow corner              1.306 ns        0.997 ns        0.5 ns
+macro late on its fan-in, slow   0.718 ns        0.539 ns        0.25 ns
+delay buffers ahead of gates     85              0               0
+gate clock pin slew, typical     0.243 ns        0.035 ns        0.150 ns
+===============================  ==============  ==============  ===================
+
+Routing moved the groups apart again. The merger's mean came to 3.190 ns and lane 1's macros to 3.676 ns
+against a register mean of 3.447 ns, and inside the groups that span a window macro row the spread grew to
+0.51 to 0.53 ns (walk) and 0.65 to 0.75 ns (collar). The collar's and walk's leaf nets across the rows are
+routed around them, up to five times their bounding box (``clknet_2_2_0_u_lane0.clk_collar``, 1,194 um of wire
+for a 237 by 272 um box). Seven register clock pins were over 150 ps at the typical corner (worst 0.318 ns at
+``u_lane1.u_ctrl.search_depth[0]``), which the last ECO round now buffers.
+
+The two ECO rounds (``flow/eco_round.py`` at commit 498e027) then ran on that layout. The last round's clock
+step read the groups on the first round's extraction and moved seven of them, and buffered eight groups of clock
+pins that routing had left over the limits:
+
+::
+
+    ECO clock: mean register clock arrival 3.451 ns
+    Clock tree round 0: u_merger.u_gate.u_cell at 3.194 ns, target 3.451 ns, 2 delay buffers in
+    Clock tree round 0: u_lane1.u_macro_gate.u_cell at 3.680 ns, target 3.451 ns, 2 delay buffers out
+    Clock tree: 8 clock pin groups buffered
+    ECO clock: 15 clock nets to route again
+
+The clock tree record of the final layout (``eco/6_final.odb``, extracted, ``make own-checks`` reads the same):
+
+===============================  ==============  ==============  ==============  ===================
+target (functional mode)         release 1.0     flow's layout   final layout    limit
+===============================  ==============  ==============  ==============  ===================
+spread, slow corner              1.306 ns        0.997 ns        0.849 ns        0.5 ns
+spread, typical corner           0.917 ns        0.637 ns        0.564 ns
+macro late on its fan-in, slow   0.718 ns        0.539 ns        0.334 ns        0.25 ns
+macro late on its fan-in, typ    0.475 ns        0.376 ns        0.245 ns
+delay buffers ahead of gates     85              0               0               0
+gate clock pin slew, typical     0.243 ns        0.035 ns        0.035 ns        0.150 ns
+register clock pin slew, typ     0.102 ns        0.318 ns        0.113 ns        0.150 ns
+===============================  ==============  ==============  ==============  ===================
+
+=====================================  ==============================  ==============================
+count on the final layout              release 1.0                     final layout of the first run
+=====================================  ==============================  ==============================
+tree buffers (clkbuf_*)                1,498, all sg13g2_buf_16        1,474: 943 buf_4, 186 buf_8,
+                                                                       345 buf_16
+delay buffers                          194 sg13g2_buf_16 of the tree   4 sg13g2_buf_16 of the tree,
+                                       builder, 4 flow and 6 ECO BIST  133 sg13g2_buf_2 behind gates
+dummy loads                            469                             2
+clock gates                            16                              18
+hold cells                             1,630                           1,335
+=====================================  ==============================  ==============================
+
+Two of the four targets are met. The spread and the late macro are still missed, and the cause lies inside the
+groups, not between them: every group mean lies within 3.30 to 3.62 ns, but the groups that span a window macro
+row keep their spread from routing (lane 1's collar 3.238 to 4.001 ns, walk 0.51 to 0.53 ns, the ungated
+registers 0.46 to 0.52 ns), and the latest macro, ``u_lane1.u_win_b_odd``, hangs on a leaf of lane 1's macro
+tree that crosses rows 4 and 5. A balance of group means cannot reach that. The next step is to split each gate's
+sinks by their side of a window row and build a local tree on each side, with the crossing made once through the
+row's channel, then to balance the sides as groups of their own.
+
+The run's stage times (``python3 scripts/run_times.py``), on eight threads while other jobs shared the machine:
+the flow 80 minutes (47 of them detailed routing), the first ECO round 59 minutes and the last 57 (route 34 and
+30), sign-off 31 minutes with the own checks beside it. Each round's steps before its route took 17 to 21 minutes.

@@ -217,3 +217,57 @@ Not run or not checked
 - The IR analysis is static. Dynamic drop and electromigration were not checked.
 - The sources are ideal at 1.2 V. Package and bond resistance are not modelled.
 - The drop of the whole run, rather than the sustained window, was not measured.
+
+Clock tree with sized buffers and macro gates
+---------------------------------------------
+
+Release 1.0 drew 27.1 mW of its 72.4 mW workload power in the clock group of sign-off's report. We split the
+power of its final layout by instance from the workload session of its release run (the instance power file of
+the IR step, typical corner). Its tree buffers were all sg13g2_buf_16:
+
+=====================================  =========  =========
+part of the standard-cell power        instances  workload
+=====================================  =========  =========
+tree buffers, sg13g2_buf_16            1,498      21.04 mW
+delay buffers, sg13g2_buf_16           194        4.33 mW
+dummy loads                            469        1.09 mW
+flops of the search units              4,129      15.36 mW
+other flops                            3,043      2.52 mW
+everything else                                   5.58 mW
+=====================================  =========  =========
+
+After the changes of the clock tree record (*Clock tree structure*, section Macro gates and the tree built in
+three parts), the power script on the flow's routed layout of the first run (``base/6_final.v`` and its
+extraction, before the ECO rounds) reads:
+
+::
+
+    run        window (ns)             std-cell mW  macro mW  total mW  nets with activity  macro mW, OpenSTA
+    idle       5783 to 25792                  3.03      0.01      3.05      62631 of 62631                0.01
+    one_lane   4604 to 863179                18.96     11.94     30.90      62631 of 62631                6.25
+    workload   213760 to 644256              34.62     23.90     58.52      62631 of 62631               23.11
+    idle std-cell power / full-load std-cell power: 8.8% (limit 15%) pass
+    one-lane total power / full-load total power: 52.8% (limit 60%) pass
+    IR drop of VDD at 1.25 times the workload power: 6.02 mV, 0.50% (limit 2.0%) at (1756.41, 1134.00) um on Metal1 pass
+    IR drop of VSS at 1.25 times the workload power: 6.12 mV, 0.51% (limit 2.0%) at (1746.33, 1205.82) um on Metal1 pass
+
+=============  =================  =================
+group          release 1.0 (mW)   flow's layout (mW)
+=============  =================  =================
+sequential     17.7               17.5
+combinational  4.5                4.4
+clock          27.1               12.7
+macro          23.1               23.1
+total          72.4               57.7
+=============  =================  =================
+
+The clock group halved. Of its standard cells, the tree now draws 5.0 mW in 345 sg13g2_buf_16 (the tree
+builder still uses the root buffer at the upper levels of each gate's tree), 4.8 mW in 943 sg13g2_buf_4 cluster
+buffers, 2.5 mW in 225 sg13g2_buf_8 and 0.2 mW in the 137 delay buffers behind the gates. Idle fell from 4.60 to
+3.05 mW, since no delay buffer switches ahead of a gate. The flops are the same as in release 1.0, and gating more
+of them was not tried.
+
+On the final layout of that run, after the two ECO rounds (``eco/6_final.v`` and its extraction, in ``make
+own-checks`` at commit 498e027), the script read 3.04 mW idle (8.7%), 30.90 mW for one lane (52.8%) and 58.52 mW
+for the workload, with 0.50% and 0.51% of IR drop at 1.25 times it. Sign-off's own figure for the workload is
+57.7 mW (23.1 mW macros, 12.7 mW clock, 17.5 mW sequential, 4.4 mW combinational), and its IR check 0.39% (4.7 mV).

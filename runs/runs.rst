@@ -164,6 +164,17 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router, 0 drc (main rules)
      - 1.035
      - closure.rst
+   * - 1.1, first whole run: macro gates, tree built in three parts, two ECO rounds, ``make signoff`` parts on a
+       development build (SIGNOFF FAIL on setup alone; own checks fail on the clock spread and late macro targets)
+     - flow ca57f55, ECO 498e027
+     - GDS
+     - -0.098
+     - -0.196
+     - +0.022 (fast, every mode)
+     - 0 (global route)
+     - 0 router, 0 drc (main rules)
+     - 0.978
+     - clock_tree.rst
 
 From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
 its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed
