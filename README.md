@@ -37,7 +37,7 @@ Its workload power is 58.5 mW by the own check on the flow's layout before the E
 4.60 to 3.05 mW, and of the clock targets the delay buffers ahead of gates (none) and the gates' clock pin slew
 (35 ps) are met, while the spread (0.849 ns against 0.5) and the latest macro (0.334 ns against 0.25) are not.
 
-The RTL is frozen at commit a8481ea. The third pass ran the flow from synthesis with the closure fixes (buffers at
+The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
 buffers taken out against their launch registers), then four ECO rounds of one session a mode (`runs/closure.rst`).
 The third round puts antenna diodes beside SRAM inputs and buffers no clock sinks; the fourth sizes up drivers over
