@@ -916,7 +916,8 @@ before functional use. The head fill runs after that reset.
 As built
 --------
 
-The figures in this section come from the final layout of the third pass: the flow at commit 1b7cdd5 and four ECO
+This section describes release 1.0, built before the macro gates and the clock tree of *Clocking*. The figures
+in this section come from the final layout of the third pass: the flow at commit 1b7cdd5 and four ECO
 rounds, with the whole ``make signoff`` run (SIGNOFF PASS) at commit 0247a40 (*Closure*, in the run records). The
 release run of release 1.0 at commit 483b462, from a clean checkout, rebuilt that layout byte for byte and gave the
 same figures (*Closure*, section Release run).
