@@ -446,3 +446,214 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_pa
   puts "Clock tree: $buffers clock pin groups buffered"
   return $buffers
 }
+
+# SUBTREES AGAINST THE LATEST
+# Balancing the groups evens out their means only. Inside a group whose tree crosses a macro row, the far
+# subtrees come late: on the first layout of the gated tree, 103 of the 1,097 lowest buffers of the clock
+# network fed registers more than 0.15 ns after the mean at the slow corner, most of them sg13g2_buf_4 with
+# eight loads on a net routed around a macro (0.27 to 0.35 ns of own delay, against 0.2), up to 0.45 ns after
+# it, and the ungated tree's lowest buffers fed theirs up to 0.25 ns before it. A larger buffer gains little
+# there (0.06 ns from sg13g2_buf_4 to sg13g2_buf_8 on the latest, with the same lost on the late net above,
+# which its larger input loads), so the early part of the tree is brought up towards the latest instead. The
+# floor is the latest sink less the spread asked for. Each round, every topmost subtree with a sink under the
+# floor, whose latest sink stays at or before the latest of all once its earliest is lifted to the floor, gets
+# that many delay buffers ahead of it; sinks on a net that also feeds such subtrees get theirs together. The
+# subtrees that serve a gate are left to the groups' balance. After each round's edits the command refresh
+# gives the parasitics again. Returns the names of the new instances.
+namespace eval hmf_tree {
+  variable spread_goal 0.40
+}
+
+# Clock sinks below a repeater through repeaters only, or "gate" when a gate lies below.
+proc hmf_tree::subtree_sinks {inst memo_name} {
+  upvar 1 $memo_name memo
+  set name [$inst getName]
+  if {[dict exists $memo $name]} {
+    return [dict get $memo $name]
+  }
+  set sinks {}
+  set out [output_net $inst]
+  if {$out ne ""} {
+    foreach iterm [loads $out] {
+      set load [$iterm getInst]
+      if {[is_gate $load]} {
+        set sinks gate
+        break
+      }
+      if {[is_repeater $load]} {
+        set below [subtree_sinks $load memo]
+        if {$below eq "gate"} {
+          set sinks gate
+          break
+        }
+        lappend sinks {*}$below
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  dict set memo $name $sinks
+  return $sinks
+}
+
+# {name {mean min max}} for each repeater of the clock network that serves sinks and no gate, the driver of
+# each one's input where that is a repeater, and the arrival at every such sink.
+proc hmf_tree::subtrees {} {
+  set block [ord::get_db_block]
+  set repeaters {}
+  set parent [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} {
+      continue
+    }
+    set out [output_net $inst]
+    if {$out eq "" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend repeaters $inst
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL"} {
+      set source [driver $input]
+      if {$source ne "" && [is_repeater [$source getInst]]} {
+        dict set parent [$inst getName] [[$source getInst] getName]
+      }
+    }
+  }
+  set memo [dict create]
+  set stats [dict create]
+  set arrivals [dict create]
+  foreach inst $repeaters {
+    set sinks [subtree_sinks $inst memo]
+    if {$sinks eq "gate" || [llength $sinks] == 0} {
+      continue
+    }
+    set values {}
+    foreach iterm $sinks {
+      set pin [pin_name $iterm]
+      if {![dict exists $arrivals $pin]} {
+        dict set arrivals $pin [arrival [get_pins -quiet $pin]]
+      }
+      set a [dict get $arrivals $pin]
+      if {$a ne ""} {
+        lappend values $a
+      }
+    }
+    if {[llength $values] == 0} {
+      continue
+    }
+    dict set stats [$inst getName] [list [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set timed [lsearch -all -inline -not -exact [dict values $arrivals] ""]
+  if {[llength $timed] == 0} {
+    utl::error FLW 953 "Clock tree: no clock sink below the tree's repeaters has an arrival."
+  }
+  puts [format "Clock tree subtrees: %d sinks below repeaters from %.3f to %.3f ns, mean %.3f ns" \
+    [llength $timed] [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed] [mean $timed]]
+  return [list $stats $parent $timed]
+}
+
+# Whether a repeater or one above it is named.
+proc hmf_tree::covered {name parent named} {
+  while {1} {
+    if {[dict exists $named $name]} {
+      return 1
+    }
+    if {![dict exists $parent $name]} {
+      return 0
+    }
+    set name [dict get $parent $name]
+  }
+}
+
+# A chain of n delay buffers ahead of the given loads of one net, beside the first load.
+proc hmf_tree::delay_chain {iterms n} {
+  variable delay_cell
+  variable prefix
+  variable count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {}
+  lassign [[lindex $iterms 0] getAvgXY] ok x y
+  for {set i 0} {$i < $n} {incr i} {
+    while {[$block findInst ${prefix}_$count] ne "NULL" || [$block findNet ${prefix}_${count}_net] ne "NULL"} {
+      incr count
+    }
+    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $delay_cell ${prefix}_$count \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    lappend names ${prefix}_$count
+    set iterms [list [$buffer findITerm A]]
+    incr count
+  }
+  return $names
+}
+
+proc hmf_tree::balance_subtrees {step_ns refresh {rounds 3}} {
+  variable spread_goal
+  set block [ord::get_db_block]
+  set changed {}
+  lassign [subtrees] stats parent timed
+  set latest [tcl::mathfunc::max {*}$timed]
+  set floor [expr {$latest - $spread_goal}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Subtrees that can be lifted, and the topmost of them.
+    set fits [dict create]
+    dict for {name values} $stats {
+      lassign $values m lo hi
+      set n [expr {int(ceil(($floor - $lo) / $step_ns))}]
+      if {$n > 0 && $hi + $n * $step_ns <= $latest} {
+        dict set fits $name $n
+      }
+    }
+    set lifted [dict create]
+    set buffers 0
+    dict for {name n} $fits {
+      if {[dict exists $parent $name] && [covered [dict get $parent $name] $parent $fits]} {
+        continue
+      }
+      lappend changed {*}[delay_chain [list [[$block findInst $name] findITerm A]] $n]
+      dict set lifted $name 1
+      incr buffers $n
+    }
+    # Early sinks on the nets of repeaters that could not be lifted whole, and that no lifted subtree holds.
+    set bunches 0
+    dict for {name values} $stats {
+      if {[dict exists $fits $name] || [covered $name $parent $lifted]} {
+        continue
+      }
+      set loads {}
+      set lo ""
+      set hi ""
+      foreach iterm [loads [output_net [$block findInst $name]]] {
+        set load [$iterm getInst]
+        if {[is_repeater $load] || [is_gate $load]} {
+          continue
+        }
+        set a [arrival [get_pins -quiet [pin_name $iterm]]]
+        if {$a eq "" || $a >= $floor} {
+          continue
+        }
+        lappend loads $iterm
+        set lo [expr {$lo eq "" ? $a : min($lo, $a)}]
+        set hi [expr {$hi eq "" ? $a : max($hi, $a)}]
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set n [expr {int(ceil(($floor - $lo) / $step_ns))}]
+      if {$hi + $n * $step_ns <= $latest} {
+        lappend changed {*}[delay_chain $loads $n]
+        incr buffers $n
+        incr bunches
+      }
+    }
+    puts [format "Clock tree subtrees, round %d: latest %.3f ns, floor %.3f ns, %d subtrees and %d bunches of sinks lifted by %d delay buffers" \
+      $round $latest $floor [dict size $lifted] $bunches $buffers]
+    if {$buffers == 0} {
+      break
+    }
+    {*}$refresh
+    lassign [subtrees] stats parent timed
+  }
+  return $changed
+}

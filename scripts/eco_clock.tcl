@@ -1,4 +1,4 @@
-# ECO: CLOCK GROUPS BALANCED AGAIN ON THE ROUTED WIRES
+# ECO: CLOCK GROUPS AND SUBTREES BALANCED AGAIN ON THE ROUTED WIRES
 # The tree step balances the groups of clock sinks behind each gate with placement estimates. Routing then
 # moves them apart: on the flow's layout of the first run with the macro gates the merger came 0.26 ns before
 # the mean register and lane 1's macros 0.23 ns after it, at the slow corner. This step reads the round's
@@ -40,6 +40,15 @@ set target [hmf_tree::register_mean]
 puts [format "ECO clock: mean register clock arrival %.3f ns" $target]
 hmf_tree::balance_to $target $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock} 1
 
+# SUBTREES
+# The subtrees that routing took around the macro rows come late, and some of the ungated tree's come early
+# (flow/clock_tree.tcl). The tree step's placement estimates do not show it: on the tree step's layout of the
+# first run with the macro gates its sinks lay within 0.385 ns, and 0.81 ns on the extraction of the first
+# round's layout. On the extraction, the early part of the tree is brought up towards the latest sink with
+# delay buffers ahead of its subtrees. On the first round's layout of that run, a session of this step took
+# the sinks from 3.210 to 4.021 ns to 3.631 to 4.000 ns with 206 delay buffers, new nets estimated.
+set added [hmf_tree::balance_subtrees $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock}]
+
 # CLOCK PIN SLEW
 # Detailed routing takes some clock nets around the macro rows, and their far pins then see a slow edge
 # that the tree step's estimates did not show: on the flow's layout seven register clock pins were over
@@ -62,7 +71,8 @@ puts "ECO clock: $unwired clock nets to route again"
 # Every other instance is locked while the new buffers are legalised, so that no routed cell moves.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(HMF_ECO_ROUND)_clock_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(HMF_ECO_ROUND)_clock_* [$inst getName]] &&
+      [lsearch -exact $added [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
