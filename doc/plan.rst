@@ -459,7 +459,7 @@ part and the divider's gate, 18 in all.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built in three parts.
+The tree is built in four parts.
 
 - The tree builder buffers each gate's output and the root, with clusters of at most 8
   sinks and buffers every 250 um. A cluster's buffer is an sg13g2_buf_4, the tree's
@@ -471,6 +471,16 @@ The tree is built in three parts.
   then delayed to the latest group's mean arrival, within 50 ps, by sg13g2_buf_2
   delay buffers placed behind its gate. A clock pin whose slew is over 0.15 ns at the
   slow corner is buffered before the balance.
+- Routing takes the far subtrees of the large groups (the walk units and the BIST
+  collars) around the macro rows, which placement estimates do not show. On the routed
+  layout, the last ECO round balances the groups behind the gates again on the
+  extraction, and then lifts the early part of the tree towards the latest sink: every
+  topmost subtree with a sink more than 0.40 ns before the latest sink gets sg13g2_buf_2
+  delay buffers ahead of it, as many as bring its earliest sink to that floor without
+  taking its latest past the latest sink of all. Sinks that share a net with such
+  subtrees get their delay together. No buffer goes ahead of a gate; the lifted
+  subtrees behind a gate are gated with it. Clock pins over the slew limit on the
+  extraction are buffered after that.
 
 In idle the only clock buffers that switch are those of the root tree to the gates and
 to the ungated registers.
