@@ -12,8 +12,9 @@ trial of the change, and answered by the third pass (*Runs*, closure). Each
 of them held for the architecture as first written and is fixed in *Hailsham-MF
 specification* and *Hailsham-MF interface*. Rows T1 to T8 come from a reading of the
 clock change after release 1.0 (a macro gate in each lane, and the tree built in three
-parts) against the requirements and the changed specification. Run names refer to the test plan in the
-specification.
+parts) against the requirements and the changed specification. Rows L1 to L9 come from a reading of the
+tree's fourth part (the lift of the routed tree's early subtrees) against the requirements and the changed
+specification, with no run read. Run names refer to the test plan in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,64 @@ specification.
        idle window starts after the fill, and the power check finds every macro enable
        low in it.
      - power check (idle window)
+   * - L1
+     - A net that feeds both a gate and early registers would take the registers'
+       delay ahead of the gate, or leave them under the floor. A sink lifted with its
+       net's bunch could pass the latest sink.
+     - moderate
+     - Subtrees and nets that lead to a gate are left out of the lift, and a bunch of
+       registers is lifted only when its latest pin stays at or before the latest sink.
+     - clock tree record (delay buffers ahead of gates, spread), slow corner
+   * - L2
+     - A group whose own span is over 0.40 ns cannot be lifted whole, and the text gave
+       no rule for its branches.
+     - moderate
+     - The lift takes the branches of such a subtree one by one (specification
+       changed).
+     - clock tree record (spread), slow corner
+   * - L3
+     - A lifted macro subtree can leave a macro more than 0.25 ns after its launch
+       registers, and take slack from the chain's DOUT paths.
+     - moderate
+     - None in the lift itself. The clock tree record holds every macro to the target,
+       and sign-off times the DOUT paths.
+     - clock tree record (latest macro), slow corner; slack, every mode and corner
+   * - L4
+     - Paths captured in a lifted subtree lose hold, at the macro inputs, on scan hops
+       and between groups.
+     - moderate
+     - The lift is a step ahead of the round's repairs, which repair setup and hold in
+       every mode at every corner on the lifted tree (specification changed).
+     - slack (hold) at the fast and typical corners, every mode
+   * - L5
+     - Slew buffers put in after the lift add delay on the latest, far sinks.
+     - minor
+     - The floor leaves 0.10 ns to the spread target for them and for routing.
+     - clock tree record (spread) on the final layout
+   * - L6
+     - The slew step reads clock pins of registers, macros and gates only, not the
+       inputs of tree buffers behind a new delay buffer.
+     - minor
+     - A delay buffer drives one buffer input beside it. Every pin is held to its
+       Liberty limits by sign-off.
+     - electrical
+   * - L7
+     - The root group's delay buffers switch in idle and were not in the power
+       estimate.
+     - minor
+     - None.
+     - idle power of the power check
+   * - L8
+     - In BIST mode the collars capture the macros' DOUT, and the lift does not
+       balance a macro against its collar.
+     - minor
+     - None in the lift. Sign-off times the BIST mode at every corner.
+     - slack, BIST mode
+   * - L9
+     - The text said that no buffer goes ahead of a gate while the slew step buffers
+       gate clock pins, and left the root group out of the second balance.
+     - wording
+     - The specification now says that no delay buffer goes ahead of a gate. The
+       second balance changes the groups behind a gate that drives no other gate, since
+       a changed net of the root's tree takes its placement estimate.
+     - none needed

@@ -474,13 +474,16 @@ The tree is built in four parts.
 - Routing takes the far subtrees of the large groups (the walk units and the BIST
   collars) around the macro rows, which placement estimates do not show. On the routed
   layout, the last ECO round balances the groups behind the gates again on the
-  extraction, and then lifts the early part of the tree towards the latest sink: every
+  extraction, and then lifts the early part of the tree towards the latest sink. Every
   topmost subtree with a sink more than 0.40 ns before the latest sink gets sg13g2_buf_2
   delay buffers ahead of it, as many as bring its earliest sink to that floor without
-  taking its latest past the latest sink of all. Sinks that share a net with such
-  subtrees get their delay together. No buffer goes ahead of a gate; the lifted
-  subtrees behind a gate are gated with it. Clock pins over the slew limit on the
-  extraction are buffered after that.
+  taking its latest past the latest sink of all. A subtree that cannot be lifted whole
+  is left as it is and its branches are taken one by one, and the early register clock
+  pins on its own net get their delay together. Subtrees and nets that lead to a gate
+  are left to the groups' balance, so no delay buffer goes ahead of a gate, and the
+  lifted subtrees behind a gate stop with it. Clock pins over the slew limit on the
+  extraction are buffered after that. The same round then repairs setup and hold in
+  every mode on the lifted tree.
 
 In idle the only clock buffers that switch are those of the root tree to the gates and
 to the ungated registers.
