@@ -436,7 +436,11 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_pa
     }
     set n [llength $iterms]
     variable prefix
-    set name [string map {clock_delay clock_slew} $prefix]_$buffers
+    set index $buffers
+    while {[$block findInst [string map {clock_delay clock_slew} $prefix]_$index] ne "NULL"} {
+      incr index
+    }
+    set name [string map {clock_delay clock_slew} $prefix]_$index
     set buffer [hmf_buffers::insert [$block findNet $net] $iterms sg13g2_buf_8 $name \
       [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
@@ -565,7 +569,8 @@ proc hmf_tree::covered {name parent named} {
   }
 }
 
-# A chain of n delay buffers ahead of the given loads of one net, beside the first load.
+# A chain of n delay buffers ahead of the given loads of one net, beside the first load. The buffer that
+# drives several registers is an sg13g2_buf_4, so that their pins need no slew buffer after the lift.
 proc hmf_tree::delay_chain {iterms n} {
   variable delay_cell
   variable prefix
@@ -578,7 +583,8 @@ proc hmf_tree::delay_chain {iterms n} {
     while {[$block findInst ${prefix}_$count] ne "NULL" || [$block findNet ${prefix}_${count}_net] ne "NULL"} {
       incr count
     }
-    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $delay_cell ${prefix}_$count \
+    set cell [expr {[llength $iterms] > 1 ? "sg13g2_buf_4" : $delay_cell}]
+    set buffer [hmf_buffers::insert [[lindex $iterms 0] getNet] $iterms $cell ${prefix}_$count \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     lappend names ${prefix}_$count

@@ -29,9 +29,20 @@ ROUNDS = [
     {"name": "eco1", "hold_margin": "0.08", "settings": {}, "pre_steps": ["diodes", "loads"]},
     # The first round's repairs and antenna diodes are routed with its last step, so only this round's
     # extraction sees their wires. Before the same repairs on that layout, the clock groups behind the gates
-    # are balanced again on the routed wires (scripts/eco_clock.tcl), which the tree step, working on
-    # placement estimates, cannot see, and the loads are sized. This round's layout is the final one.
-    {"name": "eco", "hold_margin": "0.08", "settings": {}, "pre_steps": ["clock", "loads"]},
+    # are balanced again on the routed wires and the early part of the tree is brought up towards its latest
+    # sink (scripts/eco_clock.tcl), which the tree step, working on placement estimates, cannot see, and the
+    # loads are sized.
+    {"name": "eco2", "hold_margin": "0.08", "settings": {}, "pre_steps": ["clock", "loads"]},
+    # The route step of a round routes the nets that it touched, and the detailed router rips up and reroutes
+    # untouched neighbours as well, which only an extraction after it shows. On the first whole run of the
+    # gated tree, five untouched nets of the path from m_axis_tready to u_merger.blocks_out[14] gained up to
+    # 56% of capacitance in the last round's route step, and sign-off read -0.098 ns where the round's own
+    # sessions had read +0.117 ns. This round times the layout of the round before on its own extraction, at
+    # every corner and in every mode, and passes it through unchanged when nothing is negative; else it
+    # repairs with 20 ps of margin, so that it touches only the paths that fail, and routes again. Its
+    # layout is the final one.
+    {"name": "eco", "hold_margin": "0.02", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"}, "pre_steps": [],
+     "only_on_failure": True},
 ]
 
 # SETTINGS
@@ -211,6 +222,62 @@ class Round:
             print("\n".join(lines), flush=True)
             self.check_spef_warnings(stem)
 
+    # TIMING OF THE STARTING LAYOUT
+    # Every mode at every corner on the round's extraction, with no net estimated. Returns the worst setup and
+    # hold slack over them.
+    def time_start(self):
+        processes = []
+        for mode in MODES:
+            stem = f"6_0_timing_start_{mode}"
+            command = self.session("scripts/eco_timing.tcl", stem, self.options.timing_threads, HMF_ECO_STEP="start",
+                                   HMF_MODE=mode, HMF_DB=self.start / "6_final.odb")
+            processes.append((stem, subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)))
+        codes = [(stem, process.wait()) for stem, process in processes]
+        worst = {"setup": None, "hold": None}
+        for stem, code in codes:
+            if code != 0:
+                raise RoundError(f"{stem} failed (exit {code}), see {self.logs / stem}.log")
+            text = read_text(self.logs / f"{stem}.log")
+            if not re.search(r"^ECO parasitics \S+: 0 nets with placement estimates$", text, re.M):
+                raise RoundError(f"{stem}: the starting layout has nets that its extraction does not hold")
+            lines = [line for line in text.splitlines() if line.startswith("ECO timing")]
+            if len(lines) != len(CORNERS):
+                raise RoundError(f"{stem}: {len(lines)} ECO timing lines, expected {len(CORNERS)}")
+            for line in lines:
+                found = re.fullmatch(r"ECO timing start \S+ \S+: setup (-?[0-9.]+) ns, hold (-?[0-9.]+) ns", line)
+                if not found:
+                    raise RoundError(f"{stem}: unparsed timing line '{line}'")
+                for kind, value in zip(("setup", "hold"), map(float, found.groups())):
+                    worst[kind] = value if worst[kind] is None else min(worst[kind], value)
+            print("\n".join(lines), flush=True)
+            self.check_spef_warnings(stem)
+        print(f"ECO {self.name}: starting layout at worst setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns",
+              flush=True)
+        return worst
+
+    # The starting layout unchanged, as this round's results: the database, GDS, DEF, netlist, SPEF and
+    # constraints of the flow's final report.
+    def pass_through(self):
+        copied = 0
+        for path in sorted(self.start.glob("6_*")):
+            if path.is_file() and not path.name.startswith("6_0_eco_"):
+                shutil.copy2(path, self.results / path.name)
+                copied += 1
+        for name in ("6_final.odb", "6_final.gds"):
+            if not (self.results / name).exists():
+                raise RoundError(f"the starting layout has no {name} to pass through")
+        # The final report's pictures and log, which the records take from the final round.
+        reports = variant_folder(self.options.work_home, "reports", self.start.name)
+        for path in sorted(reports.glob("*")):
+            if path.is_file():
+                shutil.copy2(path, self.reports / path.name)
+        logs = variant_folder(self.options.work_home, "logs", self.start.name)
+        for path in sorted(logs.glob("6_*")):
+            if path.is_file() and not path.name.startswith(("6_0_eco_", "6_0_timing_")):
+                shutil.copy2(path, self.logs / path.name)
+        print(f"ECO {self.name}: nothing negative on the extraction; {copied} files of the layout passed through",
+              flush=True)
+
     # ROUTE
     def route(self, source):
         stem = "6_0_eco_route"
@@ -261,8 +328,17 @@ class Round:
             shutil.rmtree(folder, ignore_errors=True)
         self.results.mkdir(parents=True)
         self.logs.mkdir(parents=True)
+        self.reports.mkdir(parents=True)
 
         self.stage(f"extraction at {' '.join(CORNERS)}", self.extract)
+        if self.entry.get("only_on_failure"):
+            worst = self.stage("timing of the starting layout", self.time_start)
+            if worst["setup"] >= 0 and worst["hold"] >= 0:
+                self.stage("pass-through", self.pass_through)
+                self.write_summary(began)
+                done.write_text(expected + "\n")
+                print(f"ECO {self.name}: done in {time.monotonic() - began:.0f} s", flush=True)
+                return expected
         source = self.start
         for step in self.entry["pre_steps"]:
             source = self.stage(f"step {step}", lambda: self.pre_step(step, source))

@@ -47,6 +47,8 @@ hmf_tree::balance_to $target $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics
 # round's layout. On the extraction, the early part of the tree is brought up towards the latest sink with
 # delay buffers ahead of its subtrees. On the first round's layout of that run, a session of this step took
 # the sinks from 3.210 to 4.021 ns to 3.631 to 4.000 ns with 206 delay buffers, new nets estimated.
+# Slow clock pins are buffered first, so that the lift counts their buffers' delay.
+hmf_tree::buffer_slow_pins $::env(HMF_CLOCK_SLEW_NS) $::env(HMF_GATE_CLOCK_SLEW_NS) {hmf_eco_parasitics clock}
 set added [hmf_tree::balance_subtrees $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock}]
 
 # CLOCK PIN SLEW

@@ -142,12 +142,92 @@ proc hmf_eco_current_nets {} {
   return $nets
 }
 
-# Keys of the nets whose extraction no longer holds, each with the nets on the layout to estimate. Two nets
-# whose names differ only in backslashes cannot be told apart in the SPEF, so both are estimated.
+proc hmf_eco_read_insts {path} {
+  set insts [dict create]
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "inst"} {
+      dict set insts [lindex $line 1] [lindex $line 3]
+    }
+  }
+  close $stream
+  return $insts
+}
+
+proc hmf_eco_split_pin {pin} {
+  set at [string last / $pin]
+  if {$at < 0} {
+    return [list $pin ""]
+  }
+  return [list [string range $pin 0 [expr {$at - 1}]] [string range $pin [expr {$at + 1}] end]]
+}
+
+# A net whose input pins went to new instances beside them, as delay buffers ahead of clock subtrees or hold
+# buffers ahead of registers do, keeps its wire: its extraction holds with the pins renamed. Returns a list of
+# {old instance, old pin, new instance, new pin, new master}, empty when the net must be estimated.
+proc hmf_eco_renamed_pins {before after insts} {
+  set removed [lmap pin $before {expr {$pin in $after ? [continue] : $pin}}]
+  set added [lmap pin $after {expr {$pin in $before ? [continue] : $pin}}]
+  if {[llength $removed] == 0 || [llength $removed] != [llength $added] || [dict size $insts] == 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set limit [expr {$::hmf_eco_rename_distance_um * [$block getDbUnitsPerMicron]}]
+  set free {}
+  foreach pin $added {
+    lassign [hmf_eco_split_pin $pin] name term
+    set inst [$block findInst $name]
+    if {$term eq "" || [dict exists $insts $name] || $inst eq "NULL"} {
+      return {}
+    }
+    set mterm [[$inst getMaster] findMTerm $term]
+    if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} {
+      return {}
+    }
+    lappend free [list $name $term [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set renames {}
+  foreach pin $removed {
+    lassign [hmf_eco_split_pin $pin] name term
+    set inst [$block findInst $name]
+    if {$term eq "" || ![dict exists $insts $name] || $inst eq "NULL"} {
+      return {}
+    }
+    set mterm [[$inst getMaster] findMTerm $term]
+    if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} {
+      return {}
+    }
+    lassign [dict get $insts $name] x y
+    set best -1
+    set best_distance $limit
+    for {set i 0} {$i < [llength $free]} {incr i} {
+      lassign [lindex $free $i 2] new_x new_y
+      set distance [expr {hypot($new_x - $x, $new_y - $y)}]
+      if {$distance <= $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      return {}
+    }
+    lassign [lindex $free $best] new_name new_term location master
+    lappend renames [list $name $term $new_name $new_term $master]
+    set free [lreplace $free $best $best]
+  }
+  return $renames
+}
+set hmf_eco_rename_distance_um 30
+
+# Keys of the nets whose extraction no longer holds, each with the nets on the layout to estimate, and the nets
+# whose extraction holds with pins renamed. Two nets whose names differ only in backslashes cannot be told
+# apart in the SPEF, so both are estimated.
 proc hmf_eco_stale_nets {snapshot current} {
   set before [hmf_eco_read_net_pins $snapshot]
+  set insts [hmf_eco_read_insts $snapshot]
   set stale [dict create]
   set owners [dict create]
+  set renamed [dict create]
   dict for {name pins} $before {
     set key [hmf_eco_spef_key $name]
     if {[dict exists $owners $key]} {
@@ -158,8 +238,15 @@ proc hmf_eco_stale_nets {snapshot current} {
   dict for {name entry} $current {
     lassign $entry net pins
     set key [hmf_eco_spef_key $name]
-    if {[dict exists $stale $key] || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    if {[dict exists $stale $key] || ![dict exists $before $name]} {
       dict lappend stale $key $net
+    } elseif {[dict get $before $name] ne $pins} {
+      set rename [hmf_eco_renamed_pins [dict get $before $name] $pins $insts]
+      if {[llength $rename]} {
+        dict set renamed $key $rename
+      } else {
+        dict lappend stale $key $net
+      }
     }
   }
   dict for {name pins} $before {
@@ -167,11 +254,15 @@ proc hmf_eco_stale_nets {snapshot current} {
       dict lappend stale [hmf_eco_spef_key $name]
     }
   }
-  return [list $stale $owners]
+  return [list $stale $owners $renamed]
 }
 
 # Copy of a SPEF without the D_NET sections of the stale nets. Every section must name a net of the snapshot.
-proc hmf_eco_filter_spef {source target stale owners} {
+proc hmf_eco_spef_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name {\\&}]
+}
+
+proc hmf_eco_filter_spef {source target stale owners {renamed {}}} {
   set stream [open $source]
   set data [read $stream]
   close $stream
@@ -196,8 +287,17 @@ proc hmf_eco_filter_spef {source target stale owners} {
     set map [dict create {*}$entries]
   }
 
+  # Index of each instance name, for the pins to rename.
+  set index [dict create]
+  if {[dict size $renamed]} {
+    dict for {token name} $map {
+      dict set index [hmf_eco_spef_key $name] $token
+    }
+  }
+
   # D_NET SECTIONS
   set out [open $target w]
+  set moved 0
   puts -nonewline $out [string range $data 0 $first]
   set kept 0
   set dropped 0
@@ -219,6 +319,23 @@ proc hmf_eco_filter_spef {source target stale owners} {
     }
     if {[dict exists $stale $key]} {
       incr dropped
+    } elseif {[dict exists $renamed $key]} {
+      set section [string range $data $position [expr {$stop - 1}]]
+      foreach rename [dict get $renamed $key] {
+        lassign $rename old_name old_pin new_name new_pin new_master
+        set old_key [hmf_eco_spef_key $old_name]
+        set old_token [expr {[dict exists $index $old_key] ? [dict get $index $old_key] : [hmf_eco_spef_name $old_name]}]:$old_pin
+        set new_token [hmf_eco_spef_name $new_name]:$new_pin
+        set renamed_section [string map [list "$old_token " "$new_token " "$old_token\n" "$new_token\n"] $section]
+        if {$renamed_section eq $section} {
+          error "ECO parasitics: net $token in $source has no pin $old_token to rename"
+        }
+        set pattern "^(\\*I [regsub -all {\W} $new_token {\\&}] I .*\\*D )\\S+"
+        regsub -line -- $pattern $renamed_section "\\1$new_master" section
+      }
+      puts -nonewline $out $section
+      incr kept
+      incr moved
     } else {
       puts -nonewline $out [string range $data $position [expr {$stop - 1}]]
       incr kept
@@ -226,7 +343,7 @@ proc hmf_eco_filter_spef {source target stale owners} {
     set position [expr {$next < 0 ? -1 : $next + 1}]
   }
   close $out
-  return [list $kept $dropped]
+  return [list $kept $dropped $moved]
 }
 
 # Reads the round's extraction at every corner of the session, as above. Call it after the SDC, so that
@@ -240,9 +357,9 @@ proc hmf_eco_parasitics {label} {
   set current [hmf_eco_current_nets]
   set estimate [dict create]
   foreach corner $::env(CORNERS) {
-    lassign [hmf_eco_stale_nets $spef_dir/${design}_$corner.pins $current] stale owners
+    lassign [hmf_eco_stale_nets $spef_dir/${design}_$corner.pins $current] stale owners renamed
     set copy $work/${design}_$corner.spef
-    lassign [hmf_eco_filter_spef $spef_dir/${design}_$corner.spef $copy $stale $owners] kept dropped
+    lassign [hmf_eco_filter_spef $spef_dir/${design}_$corner.spef $copy $stale $owners $renamed] kept dropped moved
     read_spef -corner $corner $copy
     file delete $copy
     dict for {key nets} $stale {
@@ -250,8 +367,8 @@ proc hmf_eco_parasitics {label} {
         dict set estimate [$net getName] $net
       }
     }
-    puts [format "ECO parasitics %s %s: %d nets extracted, %d extracted nets left out, %d nets changed or removed since the extraction" \
-      $label $corner $kept $dropped [dict size $stale]]
+    puts [format "ECO parasitics %s %s: %d nets extracted, %d extracted nets left out, %d nets changed or removed since the extraction, %d kept with pins renamed" \
+      $label $corner $kept $dropped [dict size $stale] $moved]
   }
 
   # read_spef replaces every net's parasitics at its corner, estimates included, so the stale nets are

@@ -13,9 +13,10 @@ set design [[ord::get_db_block] getName]
 set path $::env(HMF_HANDOFF)/${design}_$corner.spef
 extract_corner $corner $path
 
-# PINS AT THE EXTRACTION
-# The ECO sessions compare each net's pins with these and estimate the nets that changed.
-hmf_eco_write_snapshot $::env(HMF_HANDOFF)/${design}_$corner.pins 0
+# PINS AND PLACES AT THE EXTRACTION
+# The ECO sessions compare each net's pins with these and estimate the nets that changed, except a net that
+# lost one input pin to a new instance beside the old one, whose wire they keep.
+hmf_eco_write_snapshot $::env(HMF_HANDOFF)/${design}_$corner.pins
 
 set stream [open $path]
 set header [regexp -line {^\*SPEF} [read $stream 4096]]
