@@ -466,3 +466,67 @@ row's channel, then to balance the sides as groups of their own.
 The run's stage times (``python3 scripts/run_times.py``), on eight threads while other jobs shared the machine:
 the flow 80 minutes (47 of them detailed routing), the first ECO round 59 minutes and the last 57 (route 34 and
 30), sign-off 31 minutes with the own checks beside it. Each round's steps before its route took 17 to 21 minutes.
+
+The routed tree lifted towards its latest sink
+----------------------------------------------
+
+The first run showed that the spread sits inside the groups and comes from routing, which the tree step's
+estimates cannot see: on the tree step's layout the sinks below the tree's repeaters lay within 0.385 ns, and
+on the extraction of the first round's layout within 0.81 ns. A larger buffer does not pull the late subtrees
+in. In a session on that extraction, sg13g2_buf_4 to sg13g2_buf_8 on the latest leaf took 0.06 ns from its
+sinks and the late net above it lost about as much to the larger input, and three rounds of upsizing moved the
+latest sink from 4.021 to 4.002 ns. So the last round's clock step now lifts the early part of the tree instead
+(``hmf_tree::balance_subtrees``, *Hailsham-MF specification*, section Clock tree): every topmost subtree with a
+sink more than 0.40 ns before the latest sink gets sg13g2_buf_2 delay buffers ahead of it, enough to bring its
+earliest sink to that floor without taking its latest past the latest sink of all.
+
+Lift with estimated split nets (commit 251ea6c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the last round alone again on the first round's layout of the first run (development build, the flow's
+layout and first round from the first run), then sign-off and the own checks. The clock step lifted 79
+subtrees and 26 bunches of registers with 206 delay buffers, and read the sinks within 3.631 to 4.000 ns:
+
+::
+
+    Clock tree subtrees: 7221 sinks below repeaters from 3.210 to 4.021 ns, mean 3.477 ns
+    Clock tree subtrees, round 0: latest 4.021 ns, floor 3.621 ns, 64 subtrees and 4 bunches of sinks lifted by 164 delay buffers
+    Clock tree subtrees, round 2: latest 4.021 ns, floor 3.621 ns, 2 subtrees and 15 bunches of sinks lifted by 17 delay buffers
+    Clock tree subtrees: 7221 sinks below repeaters from 3.631 to 4.000 ns, mean 3.825 ns
+
+The round's functional step read setup -0.212 ns before its repairs, with the lifted walker registers
+launching into the window macros' addresses, and its repairs brought every mode to +0.041 ns or better in the
+round's own sessions. On the final layout:
+
+===============================  ==============  ==============  ===================
+target (functional mode)         first run       lift, 251ea6c   limit
+===============================  ==============  ==============  ===================
+spread, slow corner              0.849 ns        0.679 ns        0.5 ns
+spread, typical corner           0.564 ns        0.413 ns
+macro late on its fan-in, slow   0.334 ns        0.106 ns        0.25 ns
+macro late on its fan-in, typ    0.245 ns        0.105 ns
+delay buffers ahead of gates     0               0               0
+gate clock pin slew, typical     0.035 ns        0.035 ns        0.150 ns
+register clock pin slew, typ     0.113 ns        0.109 ns        0.150 ns
+===============================  ==============  ==============  ===================
+
+The latest macro is now well inside its target, but the spread at the slow corner is not. Its earliest sink
+is where the lift put it (3.609 ns, the register block), while its latest went from the session's 4.000 ns to
+4.288 ns. The latest sinks are lane 1's collar leaves and a bunch of registers behind a slew buffer. The leaves
+came 0.35 ns later than before the lift because their subtree was lifted in the second round: each delay buffer
+takes over an input pin of the routed net above the subtree, and the sessions had timed that net by its
+placement estimate, without its detour around the macro row, so the subtree looked early. The bunch was lifted
+and then got a slew buffer whose delay the lift had not counted.
+
+Sign-off ended SIGNOFF FAIL on slack and record. Setup missed by 0.008 ns on two endpoints at the slow corner
+(``u_lane1.u_search.u_walker.state[1]`` to ``u_lane1.u_win_a_even.u_macro/A_ADDR[7]``, functional and BIST
+modes), and hold passed (+0.033 ns). The record check fails only on the figures of release 1.0 in
+``runs/signoff.csv``. The own checks passed apart from the spread. The workload drew 58.1 mW by sign-off and
+58.9 mW by the own check (35.0 mW of standard cells), idle 3.20 mW (9.1%) and one lane 52.9%. The round took
+75 minutes, 44 of them in its route step, while a second run shared the machine.
+
+The next commit (afa3a64) answers the three causes. A net whose input pins went to new instances within
+30 um of the old ones keeps its extraction with the pins renamed, so that the nets above lifted subtrees stay
+extracted. Slow clock pins are buffered before the lift, and a bunch of registers is driven by an
+sg13g2_buf_4. The last round becomes a round of its own (``eco``) that times the layout on its own extraction
+and repairs only what routing broke, and the lift moves to a round ``eco2``.
