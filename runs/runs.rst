@@ -175,6 +175,17 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router, 0 drc (main rules)
      - 0.978
      - clock_tree.rst
+   * - 1.1, lift of the routed tree: the last ECO round alone on the first run's first-round layout, sign-off and
+       own checks on a development build (SIGNOFF FAIL on setup; own checks fail on the spread at the slow corner)
+     - 251ea6c (ECO)
+     - GDS
+     - -0.008
+     - -0.010
+     - +0.033 (fast, every mode)
+     - 0 (global route)
+     - 0 router, 0 drc (main rules)
+     - 0.982
+     - clock_tree.rst
 
 From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
 its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed

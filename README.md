@@ -28,14 +28,19 @@ clone and run `make signoff` there.
 
 **Release 1.1 is in progress and not signed off.** It redesigns the clock network from the record of the 1.0 tree
 (`runs/clock_tree.rst`): a macro gate in each lane at the root (RTL, commit aed016a), a tree with buffers sized for
-their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, and an ECO of two rounds
-whose sessions time every edited net by its estimate. One whole run on a development build (flow at commit
-ca57f55 with the tree step's balance as reworked in 498e027, ECO rounds of 498e027; not from a clean checkout)
-ended **SIGNOFF FAIL** on setup alone: 2 of 16,887 endpoints at the slow corner, -0.098 ns on the input path
-`m_axis_tready` to `u_merger.blocks_out[14]`, in the functional and BIST modes. The column 1.1 below is that run.
-Its workload power is 58.5 mW by the own check on the flow's layout before the ECO (60 mW target), idle fell from
-4.60 to 3.05 mW, and of the clock targets the delay buffers ahead of gates (none) and the gates' clock pin slew
-(35 ps) are met, while the spread (0.849 ns against 0.5) and the latest macro (0.334 ns against 0.25) are not.
+their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, and ECO rounds whose
+sessions time every edited net by its extraction or its estimate. The first whole run (development build, flow
+at ca57f55, ECO at 498e027) missed setup by 0.098 ns and the spread and late-macro targets. Its last ECO round
+now lifts the early part of the routed tree towards its latest sink (commit 251ea6c). That round, run alone on
+the first run's first-round layout with sign-off and the own checks after it (development build, not a clean
+checkout), ended **SIGNOFF FAIL** on setup alone (-0.008 ns, 2 of 16,887 endpoints at the slow corner,
+`u_lane1.u_search.u_walker.state[1]` to `u_lane1.u_win_a_even.u_macro/A_ADDR[7]`, functional and BIST modes). The
+column 1.1 below is that run. It meets the latest-macro target (0.106 ns), the delay-buffer and gate-slew targets
+and the spread at the typical corner (0.413 ns), but not the spread at the slow corner (0.679 ns against 0.5). Its
+workload power is 58.1 mW by sign-off and 58.9 mW by the own check (60 mW target), and idle 3.20 mW. Commit
+afa3a64 answers the causes that the run showed (`runs/clock_tree.rst`, section The routed tree lifted towards its
+latest sink): nets split by the ECO keep their extraction, and a last round repairs only what routing broke. A
+run of those two rounds on the same layout had not ended when these figures were written.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -49,63 +54,70 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
 - at 483b462, from a clean checkout: the release run above.
 
-| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, first whole run (ECO at 498e027, development build) |
+| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, last ECO round at 251ea6c on the first run's first-round layout (development build) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass (bench, gatesim) | pass (bench, gatesim) |
 | coverage | 90% lines and branches | 99.43% lines, 98.70% branches | 99.43% lines, 98.70% branches |
 | mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass (90% over all, 90% in control logic) |
-| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,050 placed (0.978 mm2) |
+| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,371 placed (0.982 mm2) |
 | RTL against the routed netlist (rtl, equiv) | proved | pass | pass |
-| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | **-0.098 ns, 2 endpoints** (func and BIST, `m_axis_tready` input path) |
-| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.022 ns, every mode |
-| hold, typical corner | no negative slack | +0.115 ns | +0.083 ns |
+| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | **-0.008 ns, 2 endpoints** (func and BIST, walker state to a window macro's address) |
+| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.033 ns, every mode |
+| hold, typical corner | no negative slack | +0.115 ns | +0.109 ns |
 | slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | pass |
 | buffer at each switching port | every port | pass | pass |
 | routing, LVS, parasitics | clean | pass | pass |
-| clock pin slew, typical | 150 ps | pass (102 ps) | pass (113 ps) |
-| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.436 ns) |
-| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | **0.849 ns** |
-| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | **0.334 ns** |
+| clock pin slew, typical | 150 ps | pass (102 ps) | pass (109 ps) |
+| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.364 ns) |
+| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | **0.679 ns** (0.413 ns at the typical corner) |
+| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.106 ns |
 | delay buffers ahead of a gate | none | 85 | none |
 | gate clock pin slew, typical | 150 ps | 243 ps | 35 ps |
-| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.39% (4.7 mV) |
-| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.50% VDD (6.02 mV), 0.51% VSS (6.12 mV) |
-| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 57.7 mW by sign-off (23.1 mW macros, 12.7 mW clock); 58.5 mW by the own check |
-| idle and one-lane power (own check) | 15% and 60% | 9.3% and 53.3% (idle 4.60 mW) | 8.7% and 52.8% (idle 3.04 mW) |
+| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.8 mV) |
+| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.51% VDD (6.06 mV), 0.52% VSS (6.18 mV) |
+| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 58.1 mW by sign-off; 58.9 mW by the own check (23.9 mW macros) |
+| idle and one-lane power (own check) | 15% and 60% | 9.3% and 53.3% (idle 4.60 mW) | 9.1% and 52.9% (idle 3.20 mW) |
 | antenna, flow's checker and sign-off | clean | clean | clean |
 | antenna, stricter deck (own check) | ratio 220 at most | pass, no gate over 200 | pass, no gate over 200 |
 | DRC | clean | pass (main rules; the extra rules are not run) | pass (main rules; the extra rules are not run) |
 | BIST fail path, top level (own check) | fail and done on a stuck bit | pass, 8 cases on the RTL and the netlist | pass, 8 cases on the RTL and the netlist |
 | scan shift, eight chains (own check) | no bit lost | pass, 15,900 bits | pass, 15,899 bits |
 | no unknown control output after reset (own check) | none | pass | pass |
-| utilization (own check) | 53% | 52.65% | 51.61% |
+| utilization (own check) | 53% | 52.65% | 51.68% |
 | nothing on TopMetal2 (own check) | none | none | none |
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
 
 Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
-`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the first whole run of the new clock tree, on a
-development build whose flow ran at ca57f55 with the tree step's balance as reworked in 498e027 and whose ECO
-rounds, sign-off and own checks ran at 498e027 (`runs/clock_tree.rst`, `runs/power_ir.rst`); the clock rows are
-the clock tree record of the final layout.
+`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the last ECO round at 251ea6c, run alone on the
+first-round layout of the first whole run of the new clock tree (development build, flow at ca57f55), with
+sign-off and the own checks at 251ea6c (`runs/clock_tree.rst`); the clock rows are the clock tree record of the
+final layout. The scan, four-state, BIST, antenna and TopMetal2 rows passed in that run too, with 15,899 scan
+bits.
 
 ## Open items
 
-Release 1.1 is open on these items, all from its first whole run (see Status):
+Release 1.1 is open on these items (see Status):
 
-- Setup at the slow corner: sign-off reads -0.098 ns on 2 endpoints (`m_axis_tready` to `u_merger.blocks_out[14]`,
-  func and BIST), where the last ECO round's own timing sessions read +0.062 ns. The cause of the difference is not
-  found yet. The last round's clock step had moved the merger's group 0.25 ns later, and the sessions time its
-  new clock nets by their estimates.
-- Clock spread 0.849 ns against 0.5, and `u_lane1.u_win_b_odd` 0.334 ns after its launch registers against 0.25,
-  at the slow corner. Every group mean lies within 3.30 to 3.62 ns; the spread is inside the groups whose trees
-  cross a window macro row (lane 1's collar 3.24 to 4.00 ns). `make own-checks` fails on these two targets.
-- Power: 57.7 mW by sign-off and 58.5 mW by the own check meet 60 mW with little margin. The tree still holds 345
-  sg13g2_buf_16 (5.0 mW) at its upper levels, and no register beyond the unit gates was gated.
-- The whole run was made on a development build, not from a clean checkout, and `runs/signoff.csv` still holds
-  release 1.0's figures, so sign-off's record check fails against it. The release run of 1.1 is still to come.
+- Setup at the slow corner: -0.008 ns on 2 endpoints in the run at 251ea6c, and -0.098 ns in the first whole run.
+  In both the last round's own sessions read the layout as clean (+0.041 and +0.062 ns). The first miss came from
+  its route step, which rerouted five nets of the path `m_axis_tready` to `u_merger.blocks_out[14]` that the
+  round had not touched. A last round `eco` now times the routed layout on its own extraction and repairs what
+  it finds (commit afa3a64); it has not yet run to sign-off.
+- Clock spread at the slow corner: 0.679 ns against 0.5. The round's session had read the lifted tree within
+  0.369 ns, and the latest sink moved 0.29 ns later after routing because the nets above lifted subtrees were
+  timed by their placement estimates. Commit afa3a64 keeps them extracted (43 of 57 such nets in the clock step);
+  not yet run to sign-off. `make own-checks` fails on this target.
+- Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
+  The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
+- No run of 1.1 has been made from a clean checkout, and `runs/signoff.csv` still holds release 1.0's figures, so
+  sign-off's record check fails against it. The release run of 1.1 is still to come.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650
   (six lines a session in the last round).
+- The lift takes setup from paths launched in lifted subtrees (the functional step read -0.212 ns before its
+  repairs at 251ea6c), which the round's repairs then win back with logic. A lift bounded by each subtree's
+  launch slack was tried in a session and needed 714 delay buffers where the plain lift needed 206, so it is not
+  used.
 
 These weaknesses stand in release 1.0; none of them fails a sign-off check or an own check.
 
@@ -139,8 +151,9 @@ unconnected supplies, the floorplan and scan targets), and `signoff run --early`
 `build/`. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the layout from a clean checkout to the GDS (about 80 minutes on eight threads), runs the
-ECO rounds on it (`make eco1`, `make eco`; `flow/eco_round.py` lists the rounds and their settings, and writes the
-time of each stage to `eco_times.txt` in each round's results folder), runs `signoff run signoff/hailsham_mf.toml`
+ECO rounds on it (`make eco1`, `make eco2`, `make eco`; `flow/eco_round.py` lists the rounds and their settings,
+and writes the time of each stage to `eco_times.txt` in each round's results folder; the last round passes the
+layout through unchanged when its own timing finds nothing negative), runs `signoff run signoff/hailsham_mf.toml`
 on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, the clock tree record with the tree's
 targets at the slow and typical corners, utilization, TopMetal2, scan shift, the four-state run, power of the
