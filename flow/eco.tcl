@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(HMF_ECO_ROUND)
+set setup_args [expr {$::env(HMF_ECO_SKIP_PIN_SWAP) ? "-skip_pin_swap" : ""}]
 
 proc hmf_eco_mode {sdc} {
   read_sdc $sdc
@@ -63,7 +64,7 @@ switch $step {
     # FUNCTIONAL SETUP AND HOLD
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
     repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
@@ -75,7 +76,7 @@ switch $step {
     # Only what fails in this mode is repaired; every mode is timed again after the step.
     hmf_eco_mode constraints/$step.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) {*}$setup_args -verbose
     repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
@@ -88,7 +89,7 @@ switch $step {
     # s_axis_tlast where the three-corner sessions read +0.07 ns. The step runs with the slow corner only.
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }
