@@ -530,3 +530,39 @@ The next commit (afa3a64) answers the three causes. A net whose input pins went 
 extracted. Slow clock pins are buffered before the lift, and a bunch of registers is driven by an
 sg13g2_buf_4. The last round becomes a round of its own (``eco``) that times the layout on its own extraction
 and repairs only what routing broke, and the lift moves to a round ``eco2``.
+
+Lift with split nets kept extracted (commits afa3a64 and 76d1bdb)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran round ``eco2`` alone on the same first-round layout (development build), then the new last round. In the
+clock step, 43 of the 57 routed nets that the lift split kept their extraction with renamed pins, and the
+session read the sinks within 3.623 to 4.042 ns after 170 delay buffers. Over the round's later sessions 181 nets
+were kept so (hold buffers ahead of registers among them) and no session logged STA-1651.
+
+The clock tree record of ``eco2/6_final.odb`` at the slow corner (extracted, functional mode):
+
+===============================  ==============  ==============  ===================
+target (functional mode)         lift, 251ea6c   eco2, afa3a64   limit
+===============================  ==============  ==============  ===================
+spread, slow corner              0.679 ns        0.832 ns        0.5 ns
+macro late on its fan-in, slow   0.106 ns        0.111 ns        0.25 ns
+delay buffers ahead of gates     0               0               0
+===============================  ==============  ==============  ===================
+
+Lane 1's collar now ends at 4.067 ns (4.288 ns before), and every sink but five lies within 3.595 to 4.067 ns,
+0.472 ns. The five are lane 1's ungated control registers at (1713, 1504) um
+(``u_lane1.u_ctrl.search_depth[0]`` latest, 4.427 ns), behind ``eco2_clock_slew_7``, the sg13g2_buf_8 that the
+clock step put beside them for slew before the lift. Its input comes at 4.123 ns over the long leaf net of the
+ungated tree, which the sessions estimate without its detour, since that net lost five pins to one buffer and
+keeps no extraction. The same cluster was the second latest in the run at 251ea6c.
+
+Setup after the route step: the last round's own extraction of ``eco2/6_final.odb`` read -0.162 ns over three
+corners (-0.192 ns with the slow corner alone) on ``m_axis_tready`` to ``u_merger.blocks_out[14]`` and eight more
+endpoints, where the round's last session had read +0.072 ns. The lift took the mean arrival from 3.45 to
+3.67 ns, and the port budgets count from it, while the merger's registers stay near the lift's floor, so this
+input path lost its clock margin. The three-corner sessions also read hold -0.047 ns at the slow corner, which a
+session with the slow corner alone does not show.
+
+The last round then repaired that layout. Its functional step crashed twice at its first pin swap (signal 11 in
+``grt::GlobalRouter::addDirtyNet`` under ``rsz::SwapPinsMove``), so its setup repair now swaps no pins (commit
+76d1bdb). That run had not ended when this record was written.
