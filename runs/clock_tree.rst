@@ -558,9 +558,9 @@ keeps no extraction. The same cluster was the second latest in the run at 251ea6
 
 Setup after the route step: the last round's own extraction of ``eco2/6_final.odb`` read -0.162 ns over three
 corners (-0.192 ns with the slow corner alone) on ``m_axis_tready`` to ``u_merger.blocks_out[14]`` and eight more
-endpoints, where the round's last session had read +0.072 ns. The lift took the mean arrival from 3.45 to
-3.67 ns, and the port budgets count from it, while the merger's registers stay near the lift's floor, so this
-input path lost its clock margin. The three-corner sessions also read hold -0.047 ns at the slow corner, which a
+endpoints, where the round's last session had read +0.072 ns. The lift took the mean late arrival at the sinks
+from 3.48 to 3.82 ns in the clock step's session, and the port budgets count from the mean, while the merger's
+registers stay near the lift's floor (3.725 to 3.951 ns), so this input path lost clock margin. The three-corner sessions also read hold -0.047 ns at the slow corner, which a
 session with the slow corner alone does not show.
 
 The last round then repaired that layout. Its functional step crashed twice at its first pin swap (signal 11 in
