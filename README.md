@@ -39,8 +39,12 @@ column 1.1 below is that run. It meets the latest-macro target (0.106 ns), the d
 and the spread at the typical corner (0.413 ns), but not the spread at the slow corner (0.679 ns against 0.5). Its
 workload power is 58.1 mW by sign-off and 58.9 mW by the own check (60 mW target), and idle 3.20 mW. Commit
 afa3a64 answers the causes that the run showed (`runs/clock_tree.rst`, section The routed tree lifted towards its
-latest sink): nets split by the ECO keep their extraction, and a last round repairs only what routing broke. A
-run of those two rounds on the same layout had not ended when these figures were written.
+latest sink): nets split by the ECO keep their extraction, and a last round repairs only what routing broke. Its
+round `eco2`, run alone on the same layout, brought lane 1's collar back within 4.07 ns, but five ungated
+registers behind a slew buffer came at 4.43 ns (spread 0.832 ns; 0.472 ns over every other sink), and its own
+extraction read setup -0.192 ns on `m_axis_tready` to `u_merger.blocks_out[14]` after the route step. The last
+round's repair of that layout crashed in OpenROAD's pin swap and was started again without pin swaps (commit
+76d1bdb); it had not ended when these figures were written, and no sign-off ran on it.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -104,10 +108,19 @@ Release 1.1 is open on these items (see Status):
   its route step, which rerouted five nets of the path `m_axis_tready` to `u_merger.blocks_out[14]` that the
   round had not touched. A last round `eco` now times the routed layout on its own extraction and repairs what
   it finds (commit afa3a64); it has not yet run to sign-off.
-- Clock spread at the slow corner: 0.679 ns against 0.5. The round's session had read the lifted tree within
-  0.369 ns, and the latest sink moved 0.29 ns later after routing because the nets above lifted subtrees were
-  timed by their placement estimates. Commit afa3a64 keeps them extracted (43 of 57 such nets in the clock step);
-  not yet run to sign-off. `make own-checks` fails on this target.
+- Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c. The round's session had read the lifted tree
+  within 0.369 ns, and the latest sink moved 0.29 ns later after routing because the nets above lifted subtrees
+  were timed by their placement estimates. Commit afa3a64 keeps them extracted (43 of 57 such nets in the clock
+  step), and its eco2 layout misses by five registers only: a net that loses several pins to one slew buffer is
+  still estimated, and the buffer's registers came 0.36 ns after every other sink. `make own-checks` fails on this
+  target.
+- The lift raises the mean arrival that the port budgets count from, so input paths into registers that it
+  leaves near its floor lose clock margin (`m_axis_tready` to the merger, -0.192 ns by the round's own extraction
+  of the eco2 layout).
+- The last round judges the layout from sessions with all three corners loaded, which read hold -0.047 ns at
+  the slow corner where a session with the slow corner alone reads none, so it repairs more than sign-off would.
+- OpenROAD's `repair_timing` crashed at a pin swap (signal 11 in the global router's callback) on the eco2 layout,
+  twice; the last round now repairs setup without pin swaps.
 - Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
   The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - No run of 1.1 has been made from a clean checkout, and `runs/signoff.csv` still holds release 1.0's figures, so
