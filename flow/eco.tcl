@@ -24,7 +24,7 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(HMF_ECO_ROUND)
-set setup_args [expr {$::env(HMF_ECO_SKIP_PIN_SWAP) ? "-skip_pin_swap" : ""}]
+set setup_args $::env(HMF_ECO_SETUP_ARGS)
 
 proc hmf_eco_mode {sdc} {
   read_sdc $sdc

@@ -40,9 +40,12 @@ ROUNDS = [
     # sessions had read +0.117 ns. This round times the layout of the round before on its own extraction, at
     # every corner and in every mode, and passes it through unchanged when nothing is negative; else it
     # repairs with 20 ps of margin, so that it touches only the paths that fail, and routes again. Its
-    # layout is the final one. Its setup repair swaps no pins: on the layout of eco2 at commit afa3a64 a pin
-    # swap crashed the functional step twice (signal 11 in the global router's callback on a disconnect).
-    {"name": "eco", "hold_margin": "0.02", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02", "HMF_ECO_SKIP_PIN_SWAP": "1"},
+    # layout is the final one. Its setup repair only sizes cells and removes buffers: on the layout of eco2 at
+    # commit afa3a64 the functional step crashed twice at a pin swap (signal 11 in the global router's callback
+    # on a disconnect) and, without pin swaps, at a rebuffer (signal 11 in the global router's pin positions).
+    {"name": "eco", "hold_margin": "0.02",
+     "settings": {"HMF_ECO_SETUP_MARGIN": "0.02",
+                  "HMF_ECO_SETUP_ARGS": "-skip_pin_swap -skip_buffering -skip_gate_cloning"},
      "pre_steps": [], "only_on_failure": True},
 ]
 
@@ -55,7 +58,7 @@ COMMON_SETTINGS = {
     "HMF_ECO_SETUP_MARGIN": "0.06",
     "HMF_ECO_SLEW_MARGIN": "10",
     "HMF_ECO_CAP_MARGIN": "15",
-    "HMF_ECO_SKIP_PIN_SWAP": "0",
+    "HMF_ECO_SETUP_ARGS": "",
 }
 # Diodes beside each SRAM input whose net the flow's checker reads over a cumulative ratio of 120 (the limit of
 # 200 less up to 81 of the macro's own Metal2 that the checker leaves out), and on nets without a wire whose
