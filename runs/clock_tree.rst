@@ -563,6 +563,11 @@ from 3.48 to 3.82 ns in the clock step's session, and the port budgets count fro
 registers stay near the lift's floor (3.725 to 3.951 ns), so this input path lost clock margin. The three-corner sessions also read hold -0.047 ns at the slow corner, which a
 session with the slow corner alone does not show.
 
-The last round then repaired that layout. Its functional step crashed twice at its first pin swap (signal 11 in
-``grt::GlobalRouter::addDirtyNet`` under ``rsz::SwapPinsMove``), so its setup repair now swaps no pins (commit
-76d1bdb). That run had not ended when this record was written.
+The last round then tried to repair that layout, and its functional step crashed at the first move of its
+setup repair every time: twice at a pin swap (signal 11 in ``grt::GlobalRouter::addDirtyNet`` under
+``rsz::SwapPinsMove``), once without pin swaps at a rebuffer (``grt::GlobalRouter::getPinGridPositions`` under
+``rsz::BufferMove``, commit 76d1bdb), and once with sizing only at a cell swap (``addDirtyNet`` under
+``GRouteDbCbk::instItermsDirty``, commit b0d3be7). A bare session that reads the same database and swaps a cell's
+master does not crash, and the same functional step ran on the first round's layout in round ``eco2``, so the
+global router's callbacks come alive somewhere in the step's setup on this layout. The cause is not found, the
+last round has not run to its end, and no sign-off ran on this layout.

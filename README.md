@@ -43,8 +43,8 @@ latest sink): nets split by the ECO keep their extraction, and a last round repa
 round `eco2`, run alone on the same layout, brought lane 1's collar back within 4.07 ns, but five ungated
 registers behind a slew buffer came at 4.43 ns (spread 0.832 ns; 0.472 ns over every other sink), and its own
 extraction read setup -0.192 ns on `m_axis_tready` to `u_merger.blocks_out[14]` after the route step. The last
-round's repair of that layout crashed in OpenROAD's pin swap and was started again without pin swaps (commit
-76d1bdb); it had not ended when these figures were written, and no sign-off ran on it.
+round's repair of that layout crashed in OpenROAD's global router callbacks at its first move, with pin swaps,
+without them and with sizing alone, so no sign-off ran on it.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -119,8 +119,10 @@ Release 1.1 is open on these items (see Status):
   of the eco2 layout).
 - The last round judges the layout from sessions with all three corners loaded, which read hold -0.047 ns at
   the slow corner where a session with the slow corner alone reads none, so it repairs more than sign-off would.
-- OpenROAD's `repair_timing` crashed at a pin swap (signal 11 in the global router's callback) on the eco2 layout,
-  twice; the last round now repairs setup without pin swaps.
+- The last round cannot repair yet: on the eco2 layout OpenROAD's `repair_timing` crashed at its first move
+  every time (signal 11 in the global router's callbacks), at a pin swap, a rebuffer and a cell resize. A bare
+  session on the same database resizes a cell without trouble, so something in the step's setup wakes the
+  global router. Until that is found, a run whose eco2 layout has a negative slack fails in the last round.
 - Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
   The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - No run of 1.1 has been made from a clean checkout, and `runs/signoff.csv` still holds release 1.0's figures, so
