@@ -568,6 +568,8 @@ setup repair every time: twice at a pin swap (signal 11 in ``grt::GlobalRouter::
 ``rsz::SwapPinsMove``), once without pin swaps at a rebuffer (``grt::GlobalRouter::getPinGridPositions`` under
 ``rsz::BufferMove``, commit 76d1bdb), and once with sizing only at a cell swap (``addDirtyNet`` under
 ``GRouteDbCbk::instItermsDirty``, commit b0d3be7). A bare session that reads the same database and swaps a cell's
-master does not crash, and the same functional step ran on the first round's layout in round ``eco2``, so the
-global router's callbacks come alive somewhere in the step's setup on this layout. The cause is not found, the
-last round has not run to its end, and no sign-off ran on this layout.
+master does not crash, nor does one after the step's parasitics and ``repair_design``. A session with the step's
+setup followed by ``repair_timing -setup`` crashes on ``eco2/6_final.odb`` and repairs the first round's
+layout (``eco1/6_final.odb``) without trouble, and neither clearing the route guides of every net nor
+``est::set_parasitics_src placement`` avoids it. So it depends on something in the eco2 layout. The cause is not
+found, the last round has not run to its end, and no sign-off ran on this layout.

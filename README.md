@@ -120,9 +120,10 @@ Release 1.1 is open on these items (see Status):
 - The last round judges the layout from sessions with all three corners loaded, which read hold -0.047 ns at
   the slow corner where a session with the slow corner alone reads none, so it repairs more than sign-off would.
 - The last round cannot repair yet: on the eco2 layout OpenROAD's `repair_timing` crashed at its first move
-  every time (signal 11 in the global router's callbacks), at a pin swap, a rebuffer and a cell resize. A bare
-  session on the same database resizes a cell without trouble, so something in the step's setup wakes the
-  global router. Until that is found, a run whose eco2 layout has a negative slack fails in the last round.
+  every time (signal 11 in the global router's callbacks), at a pin swap, a rebuffer and a cell resize. The same
+  session repairs the first round's layout without trouble, and clearing the route guides does not help, so it
+  depends on something in the eco2 layout. Until that is found, a run whose eco2 layout has a negative slack
+  fails in the last round.
 - Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
   The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - No run of 1.1 has been made from a clean checkout, and `runs/signoff.csv` still holds release 1.0's figures, so
