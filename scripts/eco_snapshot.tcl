@@ -163,16 +163,27 @@ proc hmf_eco_split_pin {pin} {
 }
 
 # A net whose input pins went to new instances beside them, as delay buffers ahead of clock subtrees or hold
-# buffers ahead of registers do, keeps its wire: its extraction holds with the pins renamed. Returns a list of
-# {old instance, old pin, new instance, new pin, new master}, empty when the net must be estimated.
+# buffers ahead of registers do, keeps its wire: its extraction holds with the pins renamed. A new input pin
+# takes the node of the nearest removed pin, pairs taken nearest first. Where one buffer took several pins, as
+# a slew buffer or a bunch of delayed sinks does, the removed pins left over become inner nodes of the net, so
+# that the wire towards them still loads it: on the eco2 layout at commit afa3a64 the net of five registers
+# that a slew buffer took was estimated, the tree step read them within the lifted sinks, and after routing
+# they came 0.36 ns after every other sink. A renamed pin lies within 30 um of its new pin, and an inner one
+# within 100 um (the clock step's grouping radius) of a new pin. Returns a list of {old instance, old pin, new
+# instance, new pin, new master}, with an empty new instance for a pin that becomes an inner node, or an empty
+# list when the net must be estimated: a new pin that is not an input of a new instance, a removed pin that is
+# not an input of an instance of the snapshot or farther than 100 um from every new pin, or a new pin without
+# a removed pin within 30 um.
 proc hmf_eco_renamed_pins {before after insts} {
   set removed [lmap pin $before {expr {$pin in $after ? [continue] : $pin}}]
   set added [lmap pin $after {expr {$pin in $before ? [continue] : $pin}}]
-  if {[llength $removed] == 0 || [llength $removed] != [llength $added] || [dict size $insts] == 0} {
+  if {[llength $removed] == 0 || [llength $added] == 0 || [llength $added] > [llength $removed] ||
+      [dict size $insts] == 0} {
     return {}
   }
   set block [ord::get_db_block]
   set limit [expr {$::hmf_eco_rename_distance_um * [$block getDbUnitsPerMicron]}]
+  set inner_limit [expr {$::hmf_eco_inner_distance_um * [$block getDbUnitsPerMicron]}]
   set free {}
   foreach pin $added {
     lassign [hmf_eco_split_pin $pin] name term
@@ -186,7 +197,8 @@ proc hmf_eco_renamed_pins {before after insts} {
     }
     lappend free [list $name $term [$inst getLocation] [[$inst getMaster] getName]]
   }
-  set renames {}
+  set old {}
+  set pairs {}
   foreach pin $removed {
     lassign [hmf_eco_split_pin $pin] name term
     set inst [$block findInst $name]
@@ -198,26 +210,49 @@ proc hmf_eco_renamed_pins {before after insts} {
       return {}
     }
     lassign [dict get $insts $name] x y
-    set best -1
-    set best_distance $limit
+    set near 0
     for {set i 0} {$i < [llength $free]} {incr i} {
       lassign [lindex $free $i 2] new_x new_y
       set distance [expr {hypot($new_x - $x, $new_y - $y)}]
-      if {$distance <= $best_distance} {
-        set best $i
-        set best_distance $distance
+      if {$distance <= $inner_limit} {
+        set near 1
+      }
+      if {$distance <= $limit} {
+        lappend pairs [list $distance [llength $old] $i]
       }
     }
-    if {$best < 0} {
+    if {!$near} {
       return {}
     }
-    lassign [lindex $free $best] new_name new_term location master
+    lappend old [list $name $term]
+  }
+  set taken_old [dict create]
+  set taken_new [dict create]
+  set renames {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance o n
+    if {[dict exists $taken_old $o] || [dict exists $taken_new $n]} {
+      continue
+    }
+    dict set taken_old $o 1
+    dict set taken_new $n 1
+    lassign [lindex $old $o] name term
+    lassign [lindex $free $n] new_name new_term location master
     lappend renames [list $name $term $new_name $new_term $master]
-    set free [lreplace $free $best $best]
+  }
+  if {[dict size $taken_new] != [llength $free]} {
+    return {}
+  }
+  for {set o 0} {$o < [llength $old]} {incr o} {
+    if {![dict exists $taken_old $o]} {
+      lassign [lindex $old $o] name term
+      lappend renames [list $name $term "" "" ""]
+    }
   }
   return $renames
 }
 set hmf_eco_rename_distance_um 30
+set hmf_eco_inner_distance_um 100
 
 # Keys of the nets whose extraction no longer holds, each with the nets on the layout to estimate, and the nets
 # whose extraction holds with pins renamed. Two nets whose names differ only in backslashes cannot be told
@@ -307,6 +342,7 @@ proc hmf_eco_filter_spef {source target stale owners {renamed {}}} {
     set stop [expr {$next < 0 ? [string length $data] : $next + 1}]
     set space [string first " " $data [expr {$position + 7}]]
     set token [string range $data [expr {$position + 7}] [expr {$space - 1}]]
+    set raw_token $token
     if {[string index $token 0] eq "*"} {
       if {![dict exists $map $token]} {
         error "ECO parasitics: $source names net $token, which its name map does not hold"
@@ -321,10 +357,25 @@ proc hmf_eco_filter_spef {source target stale owners {renamed {}}} {
       incr dropped
     } elseif {[dict exists $renamed $key]} {
       set section [string range $data $position [expr {$stop - 1}]]
+      set inner 0
       foreach rename [dict get $renamed $key] {
         lassign $rename old_name old_pin new_name new_pin new_master
         set old_key [hmf_eco_spef_key $old_name]
         set old_token [expr {[dict exists $index $old_key] ? [dict get $index $old_key] : [hmf_eco_spef_name $old_name]}]:$old_pin
+        if {$new_name eq ""} {
+          # A pin left over becomes an inner node of the net, numbered above any that the extraction writes.
+          set pattern "^\\*I [regsub -all {\W} $old_token {\\&}] I .*\n"
+          if {[regsub -line -- $pattern $section "" section] != 1} {
+            error "ECO parasitics: net $token in $source has no connection $old_token to take out"
+          }
+          set node "$raw_token:[expr {900000 + [incr inner]}]"
+          set renamed_section [string map [list "$old_token " "$node " "$old_token\n" "$node\n"] $section]
+          if {$renamed_section eq $section} {
+            error "ECO parasitics: net $token in $source has no node $old_token to make inner"
+          }
+          set section $renamed_section
+          continue
+        }
         set new_token [hmf_eco_spef_name $new_name]:$new_pin
         set renamed_section [string map [list "$old_token " "$new_token " "$old_token\n" "$new_token\n"] $section]
         if {$renamed_section eq $section} {
