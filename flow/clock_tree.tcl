@@ -395,18 +395,91 @@ proc hmf_tree::balance_to {target step_ns refresh {shared_only 0}} {
 # CLOCK PIN SLEW
 # Register, macro and gate clock pins over their limit get a buffer beside each group of them on one net. The
 # gates take a lower limit and a buffer each, since they sit apart at the ends of the root's long nets and a
-# slow edge there adds to the whole subtree below.
-proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_parasitics -placement}}} {
+# slow edge there adds to the whole subtree below. Antenna diodes are no clock pins. The pins of one net are
+# grouped by place, each group within the radius of its first pin: on the first round's layout of the first
+# run with the macro gates, the slow pins of clknet_5_27__leaf_clk_regs lay in two groups 600 um apart, and one
+# buffer between them drove both. With a donor radius above zero (the ECO's clock step, on extracted wires),
+# a group of register or macro pins takes its buffer's input from another clock net of the same source (the
+# same gate, or the port through repeaters alone) that has a clock pin within that radius of the group and
+# under the limit, the earliest of them: a net routed far round the macro rows reaches its far pins late and
+# slow, and a buffer there adds its delay to the slow edge (u_lane1.u_ctrl.search_depth, 0.44 ns of slew on
+# that layout, came 0.36 ns after every other sink behind such a buffer). A repeater left without loads is
+# taken out with its net and its antenna diodes, and so on up the tree.
+proc hmf_tree::source_of {net} {
+  while {1} {
+    set drv [driver $net]
+    if {$drv eq ""} {
+      return port
+    }
+    set inst [$drv getInst]
+    if {![is_repeater $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc hmf_tree::place_groups {iterms radius} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] seed_x seed_y members
+      if {hypot($x - $seed_x, $y - $seed_y) <= $radius} {
+        lappend members $iterm
+        lset groups $i [list $seed_x $seed_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
+proc hmf_tree::prune_empty {net} {
+  set removed 0
+  while {$net ne "NULL" && $net ne ""} {
+    set drv [driver $net]
+    if {$drv eq "" || [llength [loads $net]] || ![is_repeater [$drv getInst]]} {
+      break
+    }
+    set inst [$drv getInst]
+    set above [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      $iterm disconnect
+      if {[string match sg13g2_antenna* [[$load getMaster] getName]]} {
+        odb::dbInst_destroy $load
+      }
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_parasitics -placement}}
+                                {group_um 100} {donor_um 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   {*}$parasitics
   set slow [dict create]
+  set fine {}
   foreach inst [$block getInsts] {
+    if {[is_repeater $inst] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || [[$iterm getNet] getSigType] ne "CLOCK"} {
-        continue
-      }
-      if {[is_repeater $inst]} {
         continue
       }
       set pin [get_pins -quiet [pin_name $iterm]]
@@ -421,33 +494,66 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_pa
           lappend key [$inst getName]
         }
         dict lappend slow $key $iterm
+      } elseif {$slew ne "" && $donor_um > 0 && ![is_gate $inst]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend fine [list $x $y [$iterm getNet] [arrival $pin]]
       }
     }
   }
+  variable prefix
   set buffers 0
+  set donors 0
+  set pruned 0
+  set index 0
+  set name_prefix [string map {clock_delay clock_slew} $prefix]
+  set sources [dict create]
   dict for {key iterms} $slow {
-    set net [lindex $key 0]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] ok x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set net [$block findNet [lindex $key 0]]
+    set groups [expr {[llength $key] > 1 ? [list $iterms] : [place_groups $iterms [expr {$group_um * $dbu}]]}]
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set n [llength $group]
+      set x [expr {$sum_x / $n}]
+      set y [expr {$sum_y / $n}]
+      set from $net
+      if {$donor_um > 0 && [llength $key] == 1} {
+        set source [source_of $net]
+        set best ""
+        foreach candidate $fine {
+          lassign $candidate cx cy cnet ca
+          if {$cnet eq $net || $ca eq "" || hypot($cx - $x, $cy - $y) > $donor_um * $dbu} {
+            continue
+          }
+          set cname [$cnet getName]
+          if {![dict exists $sources $cname]} {
+            dict set sources $cname [source_of $cnet]
+          }
+          if {[dict get $sources $cname] eq $source && $source ne "" && ($best eq "" || $ca < [lindex $best 1])} {
+            set best [list $cnet $ca]
+          }
+        }
+        if {$best ne ""} {
+          set from [lindex $best 0]
+          incr donors
+        }
+      }
+      while {[$block findInst ${name_prefix}_$index] ne "NULL" || [$block findNet ${name_prefix}_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set buffer [hmf_buffers::insert $from $group sg13g2_buf_8 ${name_prefix}_$index [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      puts [format "Clock tree: %d clock pins on %s over their slew limit, buffered from %s" $n [$net getName] [$from getName]]
+      incr buffers
     }
-    set n [llength $iterms]
-    variable prefix
-    set index $buffers
-    while {[$block findInst [string map {clock_delay clock_slew} $prefix]_$index] ne "NULL"} {
-      incr index
-    }
-    set name [string map {clock_delay clock_slew} $prefix]_$index
-    set buffer [hmf_buffers::insert [$block findNet $net] $iterms sg13g2_buf_8 $name \
-      [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-    puts [format "Clock tree: %d clock pins on %s over their slew limit, buffered" $n $net]
-    incr buffers
+    incr pruned [prune_empty $net]
   }
-  puts "Clock tree: $buffers clock pin groups buffered"
+  puts "Clock tree: $buffers clock pin groups buffered, $donors from another net of their source, $pruned repeaters without loads taken out"
   return $buffers
 }
 

@@ -37,16 +37,16 @@ ROUNDS = [
     # untouched neighbours as well, which only an extraction after it shows. On the first whole run of the
     # gated tree, five untouched nets of the path from m_axis_tready to u_merger.blocks_out[14] gained up to
     # 56% of capacitance in the last round's route step, and sign-off read -0.098 ns where the round's own
-    # sessions had read +0.117 ns. This round times the layout of the round before on its own extraction, at
-    # every corner and in every mode, and passes it through unchanged when nothing is negative; else it
-    # repairs with 20 ps of margin, so that it touches only the paths that fail, and routes again. Its
-    # layout is the final one. Its setup repair only sizes cells and removes buffers: on the layout of eco2 at
-    # commit afa3a64 the functional step crashed twice at a pin swap (signal 11 in the global router's callback
-    # on a disconnect) and, without pin swaps, at a rebuffer (signal 11 in the global router's pin positions).
-    {"name": "eco", "hold_margin": "0.02",
-     "settings": {"HMF_ECO_SETUP_MARGIN": "0.02",
-                  "HMF_ECO_SETUP_ARGS": "-skip_pin_swap -skip_buffering -skip_gate_cloning"},
-     "pre_steps": [], "only_on_failure": True},
+    # sessions had read +0.117 ns. The same holds for the clock: on the eco2 layout at commit afa3a64 a net
+    # that the clock step had changed came 0.40 ns later once routed again. This round times the layout of the
+    # round before on its own extraction, at every corner and in every mode, and runs its clock step, which
+    # lifts only subtrees more than 0.45 ns before the latest sink and buffers clock pins over their slew
+    # limit. When nothing is negative and the clock step changes nothing, it passes the layout through
+    # unchanged; else it repairs with 20 ps of margin, so that it touches only the paths that fail, and routes
+    # again. Its layout is the final one.
+    {"name": "eco", "hold_margin": "0.02", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"},
+     "pre_steps": ["clock"], "pre_step_settings": {"clock": {"HMF_CLOCK_GROUPS": "0", "HMF_CLOCK_SPREAD_NS": "0.45"}},
+     "only_on_failure": True},
 ]
 
 # SETTINGS
@@ -62,9 +62,14 @@ COMMON_SETTINGS = {
 }
 # Diodes beside each SRAM input whose net the flow's checker reads over a cumulative ratio of 120 (the limit of
 # 200 less up to 81 of the macro's own Metal2 that the checker leaves out), and on nets without a wire whose
-# driver lies more than 150 um from the pin. Drivers over a limit are sized up to drive 8.
+# driver lies more than 150 um from the pin. Drivers over a limit are sized up to drive 8. The clock step groups
+# slow clock pins within 100 um and feeds a group from another clock net of its source with a pin within 100 um;
+# it balances the groups behind the gates (HMF_CLOCK_GROUPS) and lifts subtrees to 0.40 ns before the latest
+# sink. A round's entry can set other values for its own pre-steps.
 PRE_STEP_SETTINGS = {
     "diodes": {"HMF_DIODE_RATIO": "120", "HMF_DIODE_DISTANCE_UM": "150"},
+    "clock": {"HMF_CLOCK_GROUP_UM": "100", "HMF_CLOCK_DONOR_UM": "100", "HMF_CLOCK_GROUPS": "1",
+              "HMF_CLOCK_SPREAD_NS": "0.40"},
     "loads": {"HMF_LOADS_SIZE": "8"},
 }
 COMMON_SCRIPTS = ["flow/eco.tcl", "scripts/eco_snapshot.tcl", "scripts/eco_timing.tcl", "scripts/spef.tcl",
@@ -114,7 +119,7 @@ class Round:
             digest.update("".join(line for line in text.splitlines(keepends=True)
                                   if not line.lstrip().startswith("#")).encode())
         settings = {"corners": CORNERS, "common": COMMON_SETTINGS, "round": self.entry,
-                    "pre_steps": {step: PRE_STEP_SETTINGS.get(step, {}) for step in self.entry["pre_steps"]}}
+                    "pre_steps": {step: self.pre_step_settings(step) for step in self.entry["pre_steps"]}}
         digest.update(json.dumps(settings, sort_keys=True).encode())
         return digest.hexdigest()[:32]
 
@@ -186,17 +191,31 @@ class Round:
             self.check_spef_warnings(f"spef_{corner}")
 
     # STEPS BEFORE THE REPAIRS
+    def pre_step_settings(self, step):
+        return {**PRE_STEP_SETTINGS.get(step, {}), **self.entry.get("pre_step_settings", {}).get(step, {})}
+
     def pre_step(self, step, source):
         target = self.objects / step / "6_final.odb"
         target.parent.mkdir(parents=True, exist_ok=True)
         stem = f"6_0_eco_{step}"
         self.run(self.session(f"scripts/eco_{step}.tcl", stem, self.options.cores, CORNERS="slow",
-                              **PRE_STEP_SETTINGS.get(step, {}), HMF_DB=source / "6_final.odb", HMF_OUT=target),
+                              **self.pre_step_settings(step), HMF_DB=source / "6_final.odb", HMF_OUT=target),
                  stem)
         self.check_spef_warnings(stem)
         if not target.exists():
             raise RoundError(f"{stem} wrote no {target}")
         return target.parent
+
+    # Changes that a pre-step made, from its log: the clock step names the clock nets that it changed. A round
+    # that may pass its layout through takes only pre-steps that say so.
+    def pre_step_changes(self, step):
+        if step != "clock":
+            raise RoundError(f"the step {step} does not report its changes, so the round cannot pass through")
+        log = read_text(self.logs / f"6_0_eco_{step}.log")
+        found = re.findall(r"^ECO clock: (\d+) clock nets to route again$", log, re.M)
+        if len(found) != 1:
+            raise RoundError(f"6_0_eco_{step}: {len(found)} lines of changed clock nets, expected 1")
+        return int(found[0])
 
     # REPAIRS
     def repair(self, step, source):
@@ -336,17 +355,22 @@ class Round:
         self.reports.mkdir(parents=True)
 
         self.stage(f"extraction at {' '.join(CORNERS)}", self.extract)
+        worst = None
         if self.entry.get("only_on_failure"):
             worst = self.stage("timing of the starting layout", self.time_start)
-            if worst["setup"] >= 0 and worst["hold"] >= 0:
+        source = self.start
+        for step in self.entry["pre_steps"]:
+            source = self.stage(f"step {step}", lambda: self.pre_step(step, source))
+        if worst is not None:
+            changes = sum(self.pre_step_changes(step) for step in self.entry["pre_steps"])
+            if worst["setup"] >= 0 and worst["hold"] >= 0 and changes == 0:
                 self.stage("pass-through", self.pass_through)
                 self.write_summary(began)
                 done.write_text(expected + "\n")
                 print(f"ECO {self.name}: done in {time.monotonic() - began:.0f} s", flush=True)
                 return expected
-        source = self.start
-        for step in self.entry["pre_steps"]:
-            source = self.stage(f"step {step}", lambda: self.pre_step(step, source))
+            print(f"ECO {self.name}: {changes} clock nets changed, worst setup {worst['setup']:.3f} ns, hold "
+                  f"{worst['hold']:.3f} ns; repairing", flush=True)
         for step in STEPS:
             self.stage(f"step {step}", lambda: self.repair(step, source))
             self.stage(f"timing after {step}", lambda: self.time_modes(step))

@@ -35,10 +35,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [hmf_eco_net_pins $net]
   }
 }
+# The last round leaves the groups as they are (HMF_CLOCK_GROUPS 0) and lifts only the subtrees that its own
+# extraction shows early.
 hmf_eco_parasitics clock
 set target [hmf_tree::register_mean]
 puts [format "ECO clock: mean register clock arrival %.3f ns" $target]
-hmf_tree::balance_to $target $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock} 1
+if {$::env(HMF_CLOCK_GROUPS)} {
+  hmf_tree::balance_to $target $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock} 1
+}
 
 # SUBTREES
 # The subtrees that routing took around the macro rows come late, and some of the ungated tree's come early
@@ -47,15 +51,20 @@ hmf_tree::balance_to $target $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics
 # round's layout. On the extraction, the early part of the tree is brought up towards the latest sink with
 # delay buffers ahead of its subtrees. On the first round's layout of that run, a session of this step took
 # the sinks from 3.210 to 4.021 ns to 3.631 to 4.000 ns with 206 delay buffers, new nets estimated.
-# Slow clock pins are buffered first, so that the lift counts their buffers' delay.
-hmf_tree::buffer_slow_pins $::env(HMF_CLOCK_SLEW_NS) $::env(HMF_GATE_CLOCK_SLEW_NS) {hmf_eco_parasitics clock}
+# Slow clock pins are buffered first, so that the lift counts their buffers' delay. On the extracted wires a
+# group of slow register pins takes its buffer's input from a nearby clock net of its source where one is
+# within HMF_CLOCK_DONOR_UM (flow/clock_tree.tcl).
+set slow_args [list $::env(HMF_CLOCK_SLEW_NS) $::env(HMF_GATE_CLOCK_SLEW_NS) {hmf_eco_parasitics clock} \
+  $::env(HMF_CLOCK_GROUP_UM) $::env(HMF_CLOCK_DONOR_UM)]
+hmf_tree::buffer_slow_pins {*}$slow_args
+set hmf_tree::spread_goal $::env(HMF_CLOCK_SPREAD_NS)
 set added [hmf_tree::balance_subtrees $::env(HMF_CLOCK_DELAY_STEP_NS) {hmf_eco_parasitics clock}]
 
 # CLOCK PIN SLEW
 # Detailed routing takes some clock nets around the macro rows, and their far pins then see a slow edge
 # that the tree step's estimates did not show: on the flow's layout seven register clock pins were over
 # 150 ps at the typical corner. The same buffers as in the tree step go in on the extracted wires.
-hmf_tree::buffer_slow_pins $::env(HMF_CLOCK_SLEW_NS) $::env(HMF_GATE_CLOCK_SLEW_NS) {hmf_eco_parasitics clock}
+hmf_tree::buffer_slow_pins {*}$slow_args
 
 # WIRES OF CHANGED CLOCK NETS
 set unwired 0
