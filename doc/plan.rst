@@ -459,7 +459,7 @@ part and the divider's gate, 18 in all.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built in four parts.
+The tree is built in these steps.
 
 - The tree builder buffers each gate's output and the root, with clusters of at most 8
   sinks and buffers every 250 um. A cluster's buffer is an sg13g2_buf_4, the tree's
@@ -473,17 +473,35 @@ The tree is built in four parts.
   slow corner is buffered before the balance.
 - Routing takes the far subtrees of the large groups (the walk units and the BIST
   collars) around the macro rows, which placement estimates do not show. On the routed
-  layout, the last ECO round balances the groups behind the gates again on the
-  extraction, and then lifts the early part of the tree towards the latest sink. Every
-  topmost subtree with a sink more than 0.40 ns before the latest sink gets sg13g2_buf_2
-  delay buffers ahead of it, as many as bring its earliest sink to that floor without
-  taking its latest past the latest sink of all. A subtree that cannot be lifted whole
-  is left as it is and its branches are taken one by one, and the early register clock
-  pins on its own net get their delay together. Subtrees and nets that lead to a gate
-  are left to the groups' balance, so no delay buffer goes ahead of a gate, and the
-  lifted subtrees behind a gate stop with it. Clock pins over the slew limit on the
-  extraction are buffered after that. The same round then repairs setup and hold in
-  every mode on the lifted tree.
+  layout, the second ECO round balances the groups behind the gates again on the
+  extraction, buffers clock pins over the slew limit, and then lifts the early part of
+  the tree towards the latest sink. Every topmost subtree with a sink more than 0.40 ns
+  before the latest sink gets sg13g2_buf_2 delay buffers ahead of it, as many as bring
+  its earliest sink to that floor without taking its latest past the latest sink of
+  all. A subtree that cannot be lifted whole is left as it is and its branches are
+  taken one by one, and the early register clock pins on its own net get their delay
+  together. Subtrees and nets that lead to a gate are left to the groups' balance, so
+  no delay buffer goes ahead of a gate, and the lifted subtrees behind a gate stop with
+  it. Clock pins over the slew limit on the extraction are buffered again after that.
+  The same round then repairs setup and hold in every mode on the lifted tree.
+- Slow clock pins are buffered in groups. Taken in the database's order, each slow pin
+  of a net joins the first group whose first pin lies within 100 um of it, and each
+  group gets an sg13g2_buf_8 at its centre. Antenna diodes are no clock pins. On the
+  routed layout a net routed far round a macro row reaches its far pins late and with
+  a slow edge, and a buffer there adds its own delay on that edge. So in the ECO rounds
+  a group of register or macro pins takes its buffer's input from another clock net
+  with the same source, that is a net reached from the same gate output, or from the
+  root, through tree repeaters alone. The net must have a clock pin within 100 um of
+  the group's centre that is under the slew limit, and the earliest such net is taken.
+  Where none exists, the buffer's input stays on the group's own net. A tree repeater
+  left without loads is taken out with its net and the antenna diodes on it, and so on
+  up the tree.
+- The last ECO round reads its own extraction of the second round's routed layout. Its
+  clock step leaves the groups as they are, buffers slow clock pins, and lifts only
+  subtrees more than 0.45 ns before the latest sink. When every mode is clean at every
+  corner and its clock step changes nothing, the layout passes through unchanged;
+  otherwise it repairs setup and hold with 20 ps of margin and routes the touched nets
+  again.
 
 In idle the only clock buffers that switch are those of the root tree to the gates and
 to the ungated registers.

@@ -400,11 +400,12 @@ proc hmf_tree::balance_to {target step_ns refresh {shared_only 0}} {
 # run with the macro gates, the slow pins of clknet_5_27__leaf_clk_regs lay in two groups 600 um apart, and one
 # buffer between them drove both. With a donor radius above zero (the ECO's clock step, on extracted wires),
 # a group of register or macro pins takes its buffer's input from another clock net of the same source (the
-# same gate, or the port through repeaters alone) that has a clock pin within that radius of the group and
-# under the limit, the earliest of them: a net routed far round the macro rows reaches its far pins late and
-# slow, and a buffer there adds its delay to the slow edge (u_lane1.u_ctrl.search_depth, 0.44 ns of slew on
-# that layout, came 0.36 ns after every other sink behind such a buffer). A repeater left without loads is
-# taken out with its net and its antenna diodes, and so on up the tree.
+# same gate output, or the port, through repeaters alone) that leads to no gate and has a clock pin under the
+# limit within that radius of the group, the earliest such net. A net routed far round the macro rows reaches
+# its far pins late and slow, and a buffer there adds its delay to the slow edge (u_lane1.u_ctrl.search_depth,
+# 0.44 ns of slew on that layout, came 0.36 ns after every other sink behind such a buffer). A repeater left
+# without loads is taken out with its net and its antenna diodes, and so on up the tree. The parasitics are
+# read again after the buffers go in, so that the lift sees their delay.
 proc hmf_tree::source_of {net} {
   while {1} {
     set drv [driver $net]
@@ -420,6 +421,15 @@ proc hmf_tree::source_of {net} {
       return ""
     }
   }
+}
+
+proc hmf_tree::leads_to_gate {net} {
+  foreach iterm [loads $net] {
+    if {[is_gate [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc hmf_tree::place_groups {iterms radius} {
@@ -494,7 +504,7 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_pa
           lappend key [$inst getName]
         }
         dict lappend slow $key $iterm
-      } elseif {$slew ne "" && $donor_um > 0 && ![is_gate $inst]} {
+      } elseif {$slew ne "" && $donor_um > 0 && ![is_gate $inst] && ![leads_to_gate [$iterm getNet]]} {
         lassign [$iterm getAvgXY] ok x y
         lappend fine [list $x $y [$iterm getNet] [arrival $pin]]
       }
@@ -554,6 +564,9 @@ proc hmf_tree::buffer_slow_pins {limit_ns gate_limit_ns {parasitics {estimate_pa
     incr pruned [prune_empty $net]
   }
   puts "Clock tree: $buffers clock pin groups buffered, $donors from another net of their source, $pruned repeaters without loads taken out"
+  if {$buffers} {
+    {*}$parasitics
+  }
   return $buffers
 }
 
@@ -766,6 +779,8 @@ proc hmf_tree::balance_subtrees {step_ns refresh {rounds 3}} {
     }
     {*}$refresh
     lassign [subtrees] stats parent timed
+    set latest [tcl::mathfunc::max $latest {*}$timed]
+    set floor [expr {$latest - $spread_goal}]
   }
   return $changed
 }
