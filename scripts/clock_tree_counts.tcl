@@ -13,9 +13,10 @@ namespace eval hmf_clock_tree {
     clock_slew_*      {flow slew}
     macro_clock_*     {flow macro clock}
     eco*_bist_delay_* {ECO BIST delay}
+    eco*_clock_delay_* {ECO delay}
     eco*_clock_slew_* {ECO clock}
   }
-  variable delay_origins {{tree delay} {flow delay} {flow BIST delay} {ECO BIST delay}}
+  variable delay_origins {{tree delay} {flow delay} {flow BIST delay} {ECO BIST delay} {ECO delay}}
 }
 
 proc hmf_clock_tree::kind_of {master} {

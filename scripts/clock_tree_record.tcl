@@ -554,7 +554,9 @@ proc gate_above {cell} {
 }
 
 # DELAY BUFFERS AHEAD OF GATES
-set delay_patterns {delaybuf_* clock_delay_* *bist*delay* eco_*}
+# The ECO rounds put their name ahead of the step's prefix (eco2_clock_delay_*), and their slew buffers
+# (eco_clock_slew_*) are no delay buffers.
+set delay_patterns {delaybuf_* clock_delay_* eco*_clock_delay_* *bist*delay*}
 set ahead_of_gates {}
 dict for {cell cell_kind} $kind {
   if {$cell_kind ni {buffer inverter} || ![dict exists $gates_below $cell]} {
@@ -999,8 +1001,8 @@ foreach class {{clock buffer} {delay buffer} {dummy load} {clock gate} {hold cel
   }] ", "]
   lappend lines [format "%-14s %5d  %s" $class [llength $masters] $text]
 }
-lappend lines "Delay buffers are the tree builder's (delaybuf_*), the flow's behind the gates (clock_delay_*) and the"
-lappend lines "BIST delay buffers of the flow and the ECO. Hold cells are sg13g2_dlygate* cells and buffers named"
+lappend lines "Delay buffers are the tree builder's (delaybuf_*), the flow's behind the gates (clock_delay_*), the ECO's"
+lappend lines "(eco*_clock_delay_*) and the BIST delay buffers of the flow and the ECO. Hold cells are sg13g2_dlygate* cells and buffers named"
 lappend lines "hold<n>. Antenna cells on clock nets: [llength $hmf_clock_tree::diodes]."
 lappend lines ""
 lappend lines "Clock buffers by the step that placed them (instance name prefix):"
