@@ -14,6 +14,8 @@ specification* and *Hailsham-MF interface*. Rows T1 to T8 come from a reading of
 clock change after release 1.0 (a macro gate in each lane, and the tree built in three
 parts) against the requirements and the changed specification. Rows L1 to L9 come from a reading of the
 tree's fourth part (the lift of the routed tree's early subtrees) against the requirements and the changed
+specification, with no run read. Rows M1 to M9 come from a reading of the slow clock pins buffered in groups,
+the donor nets of the ECO rounds and the last round's clock step against the requirements and the changed
 specification, with no run read. Run names refer to the test plan in the specification.
 
 .. list-table::
@@ -416,3 +418,73 @@ specification, with no run read. Run names refer to the test plan in the specifi
        second balance changes the groups behind a gate that drives no other gate, since
        a changed net of the root's tree takes its placement estimate.
      - none needed
+   * - M1
+     - The donor's source was tied to a gate only in words. A net ahead of a walk
+       unit's gate, or one behind a further gate, would clock the moved registers in
+       the wrong phases.
+     - moderate
+     - A donor must be reached from the same gate output, or from the root, through
+       tree repeaters alone, and may lead to no gate (specification changed). The
+       script walks each net up through repeaters to the first gate or the port.
+     - equivalence of the RTL and the routed netlist; the bench on the routed
+       netlist; one-lane power
+   * - M2
+     - Taking the earliest donor can move most of a macro's launch registers more
+       than 0.10 ns earlier and leave the macro over 0.25 ns after them, and it takes
+       setup time from the paths that they capture.
+     - serious
+     - None in the donor rule. Groups are a few registers beside a slow net, and the
+       repairs after the clock step and sign-off see the paths.
+     - clock tree record (latest macro), slow corner; slack, every mode and corner
+   * - M3
+     - The last round's own edits are timed on estimates and routed, and nothing
+       measures them before the layout leaves the flow, nor falls back to the second
+       round's layout when it is worse.
+     - serious
+     - Sign-off extracts the final layout and times every mode at every corner, and
+       the own checks read the clock targets on it. No fall-back to the second
+       round's layout is built.
+     - sign-off slack and electrical; clock tree record on the final layout
+   * - M4
+     - Slew buffers put in after the lift, and a lift that keeps its first latest
+       sink, move the latest sink, so the last round never passes through.
+     - moderate
+     - The clock step reads the parasitics again after its slew buffers and the lift
+       follows the latest sink of each round (the lift had taken a subtree 0.3 ns
+       past the latest on the first round's layout).
+     - clock tree record (spread) on the final layout; the last round's log
+   * - M5
+     - A group had no defined first pin, no size limit and no named cell.
+     - moderate
+     - Pins join groups in the database's order and each group gets an sg13g2_buf_8
+       (specification changed). No size limit, since a group lies within 200 um.
+     - clock pin slew at the typical corner (sign-off and the clock tree record)
+   * - M6
+     - A donor's slew is not checked after its new load, and a donor that also feeds
+       a gate falls under two lift rules.
+     - moderate
+     - A donor may lead to no gate. Each donor takes one buffer input per group, and
+       the clock step buffers slow pins again after its lift.
+     - clock pin and gate clock pin slew at the typical corner; electrical
+   * - M7
+     - A repeater left with antenna diodes alone is either left switching or taken
+       out with its diodes floating.
+     - moderate
+     - The repeater is taken out with its net and its diodes, and so on up the tree
+       (specification changed). The round's route step repairs antennas on the whole
+       layout after.
+     - antenna (flow's checker, sign-off, stricter deck); LVS
+   * - M8
+     - A donor within 100 um can lie across a macro row, and its route then makes the
+       same detour.
+     - moderate
+     - None. The distance is a straight line.
+     - clock tree record (spread, clock pin slew) on the final layout
+   * - M9
+     - The slow-pin buffer's cell was not named, and a check that finds delay buffers
+       by name could count a slew buffer ahead of a gate as one.
+     - wording
+     - The specification names sg13g2_buf_8. The clock tree record takes the ECO's
+       delay buffers by their round's prefix (eco2_clock_delay_*) and its slew
+       buffers apart (it had matched eco_*, the last round's slew buffers).
+     - clock tree record (delay buffers ahead of gates)
