@@ -573,3 +573,16 @@ setup followed by ``repair_timing -setup`` crashes on ``eco2/6_final.odb`` and r
 layout (``eco1/6_final.odb``) without trouble, and neither clearing the route guides of every net nor
 ``est::set_parasitics_src placement`` avoids it. So it depends on something in the eco2 layout. The cause is not
 found, the last round has not run to its end, and no sign-off ran on this layout.
+
+The repair crash found and avoided (commit bdba604)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A debugger on the failing session (the step's setup and ``repair_timing -setup`` on ``eco2/6_final.odb``) stopped
+at ``movb $0x1,0x79(%rax)`` in ``grt::GlobalRouter::addDirtyNet`` with ``%rax`` zero: the router's callback
+looked the disconnected net up in its net map, and the map held no net at all (size 0, read at the same break).
+So the router's database callbacks were on in that session while it had loaded nothing. On the first round's
+layout the same session never reached ``addDirtyNet``. What turns the callbacks on for one layout and not the
+other was not found. With ``global_route -start_incremental`` before the repairs and ``-end_incremental`` after
+them, the router loads every net first, and the same session on ``eco2/6_final.odb`` ran its setup repair to the
+end (worst slack -0.090 to +0.026 ns). Every repair of the ECO steps now runs inside the router's incremental
+mode. The route step routes the touched nets in detail afterwards, as before.
