@@ -39,18 +39,12 @@ proc hmf_eco_report {stage} {
   puts [format "ECO %s %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $::step $stage $setup $hold $tns]
 }
 
-# OpenROAD's global router follows every connection change through its database callbacks, and on the eco2
-# layout at commit afa3a64 it had them on with no nets loaded: repair_timing crashed at its first move (signal
-# 11 in GlobalRouter::addDirtyNet, reached from dbITerm::disconnect, at a pin swap, a rebuffer and a cell
-# resize), while the same session repaired the eco1 layout. With the router's incremental mode started around
-# the repairs, its nets are loaded and the same session repaired the eco2 layout. The route step routes the
-# touched nets in detail afterwards, so the guides that the router writes at the end are not used.
-proc hmf_eco_with_router {body} {
-  global_route -start_incremental
-  uplevel 1 $body
-  global_route -end_incremental
-}
-
+# OpenROAD's global router can have its database callbacks on with no nets loaded. On the eco2 layout at
+# commit afa3a64, read straight from 6_final.odb, repair_timing crashed at its first move (signal 11 in
+# GlobalRouter::addDirtyNet, reached from dbITerm::disconnect). Started around the repairs, the router's
+# incremental mode avoided that crash, but on the next round's clock step database it stopped the repair with
+# GRT-0703, and without it that database repaired cleanly. Every round's repairs now read the database that
+# its pre-steps wrote, on which no crash has been seen, and the mode stays off.
 proc hmf_eco_save {} {
   detailed_placement
   check_placement -verbose
@@ -68,9 +62,7 @@ switch $step {
     # net as placement buffered it: repair it here with the extracted wires, with the case lifted.
     hmf_eco_mode constraints/func.sdc
     unset_case_analysis [get_ports test_mode]
-    hmf_eco_with_router {
-      repair_design -slew_margin $::env(HMF_ECO_SLEW_MARGIN) -cap_margin $::env(HMF_ECO_CAP_MARGIN) -verbose
-    }
+    repair_design -slew_margin $::env(HMF_ECO_SLEW_MARGIN) -cap_margin $::env(HMF_ECO_CAP_MARGIN) -verbose
 
     # The clock is left as the tree step built it: its delay, macro and slew buffers were placed there, and
     # the flow's hold repair has seen them.
@@ -78,10 +70,8 @@ switch $step {
     # FUNCTIONAL SETUP AND HOLD
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    hmf_eco_with_router {
-      repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
-      repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
-    }
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
+    repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }
@@ -92,10 +82,8 @@ switch $step {
     # Only what fails in this mode is repaired; every mode is timed again after the step.
     hmf_eco_mode constraints/$step.sdc
     hmf_eco_report before
-    hmf_eco_with_router {
-      repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) {*}$setup_args -verbose
-      repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
-    }
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) {*}$setup_args -verbose
+    repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }
@@ -107,9 +95,7 @@ switch $step {
     # s_axis_tlast where the three-corner sessions read +0.07 ns. The step runs with the slow corner only.
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    hmf_eco_with_router {
-      repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
-    }
+    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }

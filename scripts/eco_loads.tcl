@@ -6,9 +6,11 @@
 # (CORNERS=slow), where loads and slews are largest, with placement estimates for any net that an earlier
 # step of the round changed, and sizes up the driver of each pin that breaks its load or slew limit
 # there: a buffer or inverter to the size HMF_LOADS_SIZE of its kind, a logic cell to the strongest drive of
-# its kind. A driver that is already that size or larger is listed and left, and the step fails. The nets on the sized
-# cell lose their wires, so that the round's route step routes them again. Reads HMF_DB and the extraction
-# in HMF_ECO_SPEF_DIR, writes HMF_OUT.
+# its kind. A driver that is already that size or larger is listed and left to the functional step's
+# repair_design, which reads the same extraction for its net and buffers it (on the first round of the run at
+# commit 04626be, an sg13g2_o21ai_1, the only size of its kind, was over its slew limit). The nets on the
+# sized cell lose their wires, so that the round's route step routes them again. Reads HMF_DB and the
+# extraction in HMF_ECO_SPEF_DIR, writes HMF_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
@@ -115,7 +117,4 @@ foreach inst $held {
 }
 check_placement -verbose
 write_db $::env(HMF_OUT)
-puts "ECO loads: $sized drivers sized"
-if {[llength $left]} {
-  error "ECO loads: [llength $left] drivers over a limit left as they are: $left"
-}
+puts "ECO loads: $sized drivers sized, [llength $left] left to the functional step's repair: $left"
