@@ -586,3 +586,36 @@ other was not found. With ``global_route -start_incremental`` before the repairs
 them, the router loads every net first, and the same session on ``eco2/6_final.odb`` ran its setup repair to the
 end (worst slack -0.090 to +0.026 ns). Every repair of the ECO steps now runs inside the router's incremental
 mode. The route step routes the touched nets in detail afterwards, as before.
+
+Slow clock pins in groups, and a clock step in the last round (commits b1491e4 to c4279c5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five late registers of the eco2 run at afa3a64 (``u_lane1.u_ctrl.search_depth``) sit 270 um from any other
+sink of the ungated tree, at the far end of ``clknet_5_26__leaf_clk_regs``, whose driver lies 400 um away. On the
+first round's extraction the net reaches them at 3.72 ns with 0.44 ns of slew at the slow corner. The slew buffer
+beside them adds its delay on that slow edge, and the clock step had timed it with the net estimated, so it read
+them within the lift. The changes:
+
+- the clock step's slow pins are grouped by place (100 um), antenna diodes are left out (six had gone behind a
+  slew buffer with the five registers of ``clknet_5_27__leaf_clk_regs``, whose slow pins lay in two groups
+  600 um apart), and in the ECO a group takes its buffer's input from a nearby net of the same source where one
+  exists (four of eleven groups on the first round's layout; the search_depth group has none within 100 um);
+- a net whose pins went to one new buffer keeps its extraction, the pins left over as inner nodes;
+- the lift reads the parasitics again after the slew buffers and follows the latest sink of each round. In
+  a first try without this, the lift took the subtree above the search_depth group 0.3 ns up, and the group
+  came at 4.31 ns in the step's own session, so that run was stopped;
+- the last round runs the clock step too (groups left alone, lift goal 0.45 ns) and passes the layout through
+  only when every mode is clean and the clock step changes nothing.
+
+We ran eco2 alone again on the first run's first-round layout (development build, commit 04626be). Its clock
+step buffered 11 slow-pin groups, 4 from another net, lifted 65 subtrees and 4 bunches of sinks with 163 delay
+buffers and then 18 subtrees with 18, and read the 7,221 sinks below repeaters within 3.621 to 4.000 ns; 54 clock
+nets were routed again. On the round's own extraction of the routed layout, which the last round reads, the same
+sinks lay within 3.644 to 4.145 ns (0.501 ns), and timing read setup -0.115 ns (BIST, slow corner; -0.102 ns
+functional) and hold -0.013 ns (fast corner). The round took 6,212 s, 3,098 s of it the route step, beside a
+flow run on eight threads.
+
+The last round's clock step then lifted 15 subtrees and one bunch with 16 delay buffers (3.697 to 4.145 ns on
+its session's estimates). Its functional repair stopped with GRT-0703 inside the router's incremental mode (commit
+bdba604), and repaired cleanly without it (setup -0.048 to +0.039 ns, hold +0.006 to +0.028 ns, in a session
+of the step alone), so the mode is off again (commit c4279c5).
