@@ -46,6 +46,17 @@ extraction read setup -0.192 ns on `m_axis_tready` to `u_merger.blocks_out[14]` 
 round's repair of that layout crashed in OpenROAD's global router callbacks at its first move, with pin swaps,
 without them and with sizing alone, so no sign-off ran on it.
 
+Commits b1491e4 to c4279c5 answer that run (`runs/clock_tree.rst`, sections The repair crash found and avoided,
+and Slow clock pins in groups). Slow clock pins are buffered in groups by place and, in the ECO, fed from a nearby
+clock net of their source where one exists; a net whose pins went to one buffer keeps its extraction; the lift
+sees the slew buffers and follows the latest sink; the last round runs a clock step of its own; the clock tree
+record counts the ECO's delay buffers by their round's prefix; and each round repairs the database that its
+pre-steps wrote, on which OpenROAD's repair has not crashed. Round `eco2`, run alone again on the same layout,
+left the sinks below the tree's repeaters within 3.644 to 4.145 ns on its routed layout (0.501 ns, read by the
+last round's extraction), with setup -0.115 ns and hold -0.013 ns there. The last round lifted 15 subtrees with
+16 delay buffers and repaired in every mode; its route step and the sign-off of its layout had not ended when
+these records were written, so no figure of the 1.1 column comes from it.
+
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
 buffers taken out against their launch registers), then four ECO rounds of one session a mode (`runs/closure.rst`).
@@ -106,28 +117,31 @@ Release 1.1 is open on these items (see Status):
 - Setup at the slow corner: -0.008 ns on 2 endpoints in the run at 251ea6c, and -0.098 ns in the first whole run.
   In both the last round's own sessions read the layout as clean (+0.041 and +0.062 ns). The first miss came from
   its route step, which rerouted five nets of the path `m_axis_tready` to `u_merger.blocks_out[14]` that the
-  round had not touched. A last round `eco` now times the routed layout on its own extraction and repairs what
-  it finds (commit afa3a64); it has not yet run to sign-off.
-- Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c. The round's session had read the lifted tree
-  within 0.369 ns, and the latest sink moved 0.29 ns later after routing because the nets above lifted subtrees
-  were timed by their placement estimates. Commit afa3a64 keeps them extracted (43 of 57 such nets in the clock
-  step), and its eco2 layout misses by five registers only: a net that loses several pins to one slew buffer is
-  still estimated, and the buffer's registers came 0.36 ns after every other sink. `make own-checks` fails on this
-  target.
-- The lift raises the mean arrival that the port budgets count from, so input paths into registers that it
-  leaves near its floor lose clock margin (`m_axis_tready` to the merger, -0.192 ns by the round's own extraction
-  of the eco2 layout).
-- The last round judges the layout from sessions with all three corners loaded, which read hold -0.047 ns at
-  the slow corner where a session with the slow corner alone reads none, so it repairs more than sign-off would.
-- The last round cannot repair yet: on the eco2 layout OpenROAD's `repair_timing` crashed at its first move
-  every time (signal 11 in the global router's callbacks), at a pin swap, a rebuffer and a cell resize. The same
-  session repairs the first round's layout without trouble, and clearing the route guides does not help, so it
-  depends on something in the eco2 layout. Until that is found, a run whose eco2 layout has a negative slack
-  fails in the last round.
+  round had not touched. The last round now times the routed layout on its own extraction and repairs what it
+  finds; its first sign-off is still to come.
+- Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c, and 0.832 ns on the eco2 layout at afa3a64
+  (five registers behind a slew buffer). On the eco2 layout at 04626be the sinks below the tree's repeaters lay
+  within 0.501 ns by the last round's extraction, and the last round lifted them to 0.448 ns on its session's
+  estimates; its routed layout has not yet been measured. `make own-checks` fails on this target while it is missed.
+- The lift raises the mean arrival that the port budgets count from (3.45 ns on the first round's layout and
+  3.84 ns on the eco2 layout at 04626be, at the slow corner), so input paths into registers that it leaves near
+  its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with logic.
+- The rounds' timing sessions, with all three corners loaded, read setup and hold that the repair sessions of
+  the same database do not (the last round's functional step read +0.039 ns and the timing after it -0.111 ns
+  on the same layout at c4279c5), so the rounds repair against a reading that sign-off, which times one corner
+  a run, may not share.
+- OpenROAD's `repair_timing` crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`) on the eco2 layout at
+  afa3a64 read straight from `6_final.odb`, with the router's callbacks on and no nets loaded; what turns them on
+  was not found. Starting the router's incremental mode around the repairs avoided the crash but stopped the
+  next repair with GRT-0703. The rounds now repair the database that their pre-steps wrote, on which no crash
+  has been seen; a round without pre-steps would be exposed again.
 - Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
   The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
-- No run of 1.1 has been made from a clean checkout, and `runs/signoff.csv` still holds release 1.0's figures, so
-  sign-off's record check fails against it. The release run of 1.1 is still to come.
+- No run of 1.1 has been made from a clean checkout to its end, and `runs/signoff.csv` still holds release 1.0's
+  figures, so sign-off's record check fails against it. A run from a clean checkout at 04626be stopped in the
+  first round's loads step on an sg13g2_o21ai_1 over its slew limit, which has no larger size; commit c4279c5
+  leaves such a driver to the functional step's repair, and that round then ran through its repairs at every
+  corner with nothing negative before it was stopped for lack of time. The release run of 1.1 is still to come.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650
   (six lines a session in the last round).
 - The lift takes setup from paths launched in lifted subtrees (the functional step read -0.212 ns before its
@@ -169,8 +183,8 @@ unconnected supplies, the floorplan and scan targets), and `signoff run --early`
 `make signoff` builds the layout from a clean checkout to the GDS (about 80 minutes on eight threads), runs the
 ECO rounds on it (`make eco1`, `make eco2`, `make eco`; `flow/eco_round.py` lists the rounds and their settings,
 and writes the time of each stage to `eco_times.txt` in each round's results folder; the last round passes the
-layout through unchanged when its own timing finds nothing negative), runs `signoff run signoff/hailsham_mf.toml`
-on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
+layout through unchanged when its own timing finds nothing negative and its clock step changes nothing), runs
+`signoff run signoff/hailsham_mf.toml` on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, the clock tree record with the tree's
 targets at the slow and typical corners, utilization, TopMetal2, scan shift, the four-state run, power of the
 three bench windows with their activity files and the IR drop of each rail at 1.25 times the workload power into
