@@ -619,3 +619,30 @@ The last round's clock step then lifted 15 subtrees and one bunch with 16 delay 
 its session's estimates). Its functional repair stopped with GRT-0703 inside the router's incremental mode (commit
 bdba604), and repaired cleanly without it (setup -0.048 to +0.039 ns, hold +0.006 to +0.028 ns, in a session
 of the step alone), so the mode is off again (commit c4279c5).
+
+The last round then ran at c4279c5 on the same eco2 layout (5,561 s, a flow run beside it for part of the
+time). Its repairs read, in their own sessions, setup +0.039, +0.026 and +0.022 ns (functional, BIST, slow
+corner alone) and hold +0.028 ns, while the three-corner timing sessions after them read setup down to -0.111
+and then -0.017 ns. Sign-off and the own checks on its final layout (development build, not a clean checkout):
+
+===============================  ==============  ==============  ===================
+target (functional mode)         lift, 251ea6c   last, c4279c5   limit
+===============================  ==============  ==============  ===================
+spread, slow corner              0.679 ns        0.444 ns        0.5 ns
+spread, typical corner           0.413 ns        0.314 ns        0.5 ns
+macro late on its fan-in, slow   0.106 ns        0.152 ns        0.25 ns
+delay buffers ahead of gates     0               0               0
+gate clock pin slew, typical     35 ps           35 ps           150 ps
+===============================  ==============  ==============  ===================
+
+::
+
+    FAIL  slack        60 of 63 items passed, 1060 s
+        fail hold/func/fast_1p32V_m40C: -0.035949 ns (at least 0), u_lane1.u_collar.expect_issue$_DFF_P_/Q
+            to u_lane1.u_win_b_odd.u_macro/A_BIST_DIN[57]; 2 of 16887 endpoints miss, by 0.07143 ns in all
+
+Setup passed at every corner in every mode, and hold failed at the fast corner alone, on the same two endpoints
+in all three modes. The round's own sessions had read hold +0.028 ns or more, so, as with setup in the first
+whole run, the route step's changes are the likely cause; the path's nets have not been compared yet. The drc and
+lvs checks, scan shift, power, IR, the BIST fault test and the stricter antenna deck had not ended when this was
+written.

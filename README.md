@@ -54,8 +54,13 @@ record counts the ECO's delay buffers by their round's prefix; and each round re
 pre-steps wrote, on which OpenROAD's repair has not crashed. Round `eco2`, run alone again on the same layout,
 left the sinks below the tree's repeaters within 3.644 to 4.145 ns on its routed layout (0.501 ns, read by the
 last round's extraction), with setup -0.115 ns and hold -0.013 ns there. The last round lifted 15 subtrees with
-16 delay buffers and repaired in every mode; its route step and the sign-off of its layout had not ended when
-these records were written, so no figure of the 1.1 column comes from it.
+16 delay buffers and repaired in every mode (commit c4279c5). On its final layout the clock tree record
+**meets every clock target**: spread 0.444 ns at the slow corner (0.314 ns typical), latest
+macro 0.152 ns after its fan-in, no delay buffer ahead of a gate, gate clock pin slew 35 ps at the typical corner.
+Sign-off of that layout passed setup at every corner and failed hold at the fast corner alone: -0.036 ns on 2 of
+16,887 endpoints, `u_lane1.u_collar.expect_issue` to `u_lane1.u_win_b_odd.u_macro/A_BIST_DIN[57]`, in every
+mode. Its drc and lvs checks and some own checks (scan shift, power, IR, BIST fault test, stricter antenna deck)
+had not ended when these records were written, and the 1.1 column below still comes from the run at 251ea6c.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -118,11 +123,14 @@ Release 1.1 is open on these items (see Status):
   In both the last round's own sessions read the layout as clean (+0.041 and +0.062 ns). The first miss came from
   its route step, which rerouted five nets of the path `m_axis_tready` to `u_merger.blocks_out[14]` that the
   round had not touched. The last round now times the routed layout on its own extraction and repairs what it
-  finds; its first sign-off is still to come.
+  finds. Its first sign-off (c4279c5, development build) passed setup and failed hold at the fast corner by
+  0.036 ns on 2 endpoints (a BIST data input of `u_lane1.u_win_b_odd`), which its own sessions had read at
+  +0.028 ns or more; its route step is again the likely cause, not yet read.
 - Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c, and 0.832 ns on the eco2 layout at afa3a64
   (five registers behind a slew buffer). On the eco2 layout at 04626be the sinks below the tree's repeaters lay
   within 0.501 ns by the last round's extraction, and the last round lifted them to 0.448 ns on its session's
-  estimates; its routed layout has not yet been measured. `make own-checks` fails on this target while it is missed.
+  estimates. Its routed layout met the target (0.444 ns at the slow corner by the clock tree record, commit
+  c4279c5, development build); a run from a clean checkout has still to show it.
 - The lift raises the mean arrival that the port budgets count from (3.45 ns on the first round's layout and
   3.84 ns on the eco2 layout at 04626be, at the slow corner), so input paths into registers that it leaves near
   its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with logic.
