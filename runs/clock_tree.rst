@@ -643,6 +643,7 @@ gate clock pin slew, typical     35 ps           35 ps           150 ps
 
 Setup passed at every corner in every mode, and hold failed at the fast corner alone, on the same two endpoints
 in all three modes. The round's own sessions had read hold +0.028 ns or more, so, as with setup in the first
-whole run, the route step's changes are the likely cause; the path's nets have not been compared yet. The drc and
-lvs checks, scan shift, power, IR, the BIST fault test and the stricter antenna deck had not ended when this was
-written.
+whole run, the route step's changes are the likely cause; the path's nets have not been compared yet. The other
+26 sign-off checks that had ended passed (lvs, routing, electrical, power and ir among them), as did scan shift
+(15,899 bits), the four-state run, utilization (51.69%) and TopMetal2. The drc check, the own power and IR
+checks, the BIST fault test and the stricter antenna deck had not ended when this was written.
