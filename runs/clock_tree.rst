@@ -643,7 +643,9 @@ gate clock pin slew, typical     35 ps           35 ps           150 ps
 
 Setup passed at every corner in every mode, and hold failed at the fast corner alone, on the same two endpoints
 in all three modes. The round's own sessions had read hold +0.028 ns or more, so, as with setup in the first
-whole run, the route step's changes are the likely cause; the path's nets have not been compared yet. The other
-26 sign-off checks that had ended passed (lvs, routing, electrical, power and ir among them), as did scan shift
-(15,899 bits), the four-state run, utilization (51.69%) and TopMetal2. The drc check, the own power and IR
-checks, the BIST fault test and the stricter antenna deck had not ended when this was written.
+whole run, the route step's changes are the likely cause; the path's nets have not been compared yet. The run
+ended ``SIGNOFF FAIL hailsham_mf (not signed off): 28 passed; failed: slack, record`` (record against release
+1.0's figures), drc and lvs included, with power 58.07 mW (clock group 13.02 mW, macros 23.11 mW). Scan shift
+(15,899 bits), the four-state run, utilization (51.69%), TopMetal2, the power ratios (idle 3.16 mW, 9.0%) and IR
+drop (0.51% VDD, 0.52% VSS) passed. The BIST fault test and the stricter antenna deck had not ended when this was
+written.

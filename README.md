@@ -59,10 +59,11 @@ last round's extraction), with setup -0.115 ns and hold -0.013 ns there. The las
 macro 0.152 ns after its fan-in, no delay buffer ahead of a gate, gate clock pin slew 35 ps at the typical corner.
 Sign-off of that layout passed setup at every corner and failed hold at the fast corner alone: -0.036 ns on 2 of
 16,887 endpoints, `u_lane1.u_collar.expect_issue` to `u_lane1.u_win_b_odd.u_macro/A_BIST_DIN[57]`, in every
-mode. Every other sign-off check that had ended passed (26 of them, lvs, routing, electrical, power, ir, equiv
-and gatesim among them), and so did scan shift (15,899 bits), the four-state run, utilization (51.69%) and
-TopMetal2. Its drc check and the own power, IR, BIST fault and stricter antenna checks had not ended when these
-records were written, and the 1.1 column below still comes from the run at 251ea6c.
+mode. The run ended `SIGNOFF FAIL hailsham_mf (not signed off): 28 passed; failed: slack, record` (record
+because `runs/signoff.csv` holds 1.0), with drc, lvs, routing, electrical and ir passing and power 58.07 mW.
+Scan shift (15,899 bits), the four-state run, utilization (51.69%), TopMetal2, the power ratios (idle 3.16 mW,
+9.0%) and IR drop (0.51% VDD, 0.52% VSS) passed; the BIST fault test and the stricter antenna deck had not ended
+when these records were written. The 1.1 column below still comes from the run at 251ea6c.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
