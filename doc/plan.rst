@@ -498,10 +498,13 @@ The tree is built in these steps.
   up the tree.
 - The last ECO round reads its own extraction of the second round's routed layout. Its
   clock step leaves the groups as they are, buffers slow clock pins, and lifts only
-  subtrees more than 0.45 ns before the latest sink. When every mode is clean at every
-  corner and its clock step changes nothing, the layout passes through unchanged;
-  otherwise it repairs setup and hold with 20 ps of margin and routes the touched nets
-  again.
+  subtrees more than 0.45 ns before the latest sink. When setup is clean and hold is at
+  80 ps or better in every mode at every corner and its clock step changes nothing, the
+  layout passes through unchanged; otherwise it repairs setup with 20 ps of margin and
+  hold with 80 ps, the margin of the rounds before, and routes the touched nets again.
+  With 20 ps of hold margin, sign-off read fast-corner hold 64 ps below the round's own
+  sessions on a window macro's BIST data inputs (development run at c4279c5,
+  *Clock tree* records).
 
 In idle the only clock buffers that switch are those of the root tree to the gates and
 to the ungated registers.

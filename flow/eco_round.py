@@ -42,9 +42,12 @@ ROUNDS = [
     # round before on its own extraction, at every corner and in every mode, and runs its clock step, which
     # lifts only subtrees more than 0.45 ns before the latest sink and buffers clock pins over their slew
     # limit. When nothing is negative and the clock step changes nothing, it passes the layout through
-    # unchanged; else it repairs with 20 ps of margin, so that it touches only the paths that fail, and routes
-    # again. Its layout is the final one.
-    {"name": "eco", "hold_margin": "0.02", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"},
+    # unchanged; else it repairs, with 20 ps of setup margin, so that it touches only the paths that fail, and
+    # routes again. Its layout is the final one. Hold takes the 80 ps of the rounds before: on the eco2 layout
+    # at c4279c5, with 20 ps, the round's sessions read fast-corner hold +0.028 ns and sign-off read -0.036 ns
+    # on u_lane1.u_win_b_odd's BIST data inputs (the same kind of path as the first round's gap). The layout
+    # passes through only with hold at that margin or better.
+    {"name": "eco", "hold_margin": "0.08", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"},
      "pre_steps": ["clock"], "pre_step_settings": {"clock": {"HMF_CLOCK_GROUPS": "0", "HMF_CLOCK_SPREAD_NS": "0.45"}},
      "only_on_failure": True},
 ]
@@ -299,7 +302,7 @@ class Round:
         for path in sorted(logs.glob("6_*")):
             if path.is_file() and not path.name.startswith(("6_0_eco_", "6_0_timing_")):
                 shutil.copy2(path, self.logs / path.name)
-        print(f"ECO {self.name}: nothing negative on the extraction; {copied} files of the layout passed through",
+        print(f"ECO {self.name}: setup non-negative and hold at its margin on the extraction; {copied} files of the layout passed through",
               flush=True)
 
     # ROUTE
@@ -363,7 +366,7 @@ class Round:
             source = self.stage(f"step {step}", lambda: self.pre_step(step, source))
         if worst is not None:
             changes = sum(self.pre_step_changes(step) for step in self.entry["pre_steps"])
-            if worst["setup"] >= 0 and worst["hold"] >= 0 and changes == 0:
+            if worst["setup"] >= 0 and worst["hold"] >= float(self.entry["hold_margin"]) and changes == 0:
                 self.stage("pass-through", self.pass_through)
                 self.write_summary(began)
                 done.write_text(expected + "\n")
