@@ -649,3 +649,46 @@ ended ``SIGNOFF FAIL hailsham_mf (not signed off): 28 passed; failed: slack, rec
 (15,899 bits), the four-state run, utilization (51.69%), TopMetal2, the power ratios (idle 3.16 mW, 9.0%) and IR
 drop (0.51% VDD, 0.52% VSS) passed. The BIST fault test and the stricter antenna deck had not ended when this was
 written.
+
+Sign-off's hold against the rounds' own timing (commits ff5bc77 and 7f59461)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold miss above was read on sign-off's copy of that final layout with the rounds' own timing script
+(``scripts/eco_timing.tcl``, all three corners in one session, on a fresh extraction by ``scripts/spef.tcl``),
+outside the build:
+
+======================================  ==============  ==============  ==============
+reading of the same final layout        fast hold       slow setup      commit of spef
+======================================  ==============  ==============  ==============
+the round's sessions before its route   +0.028 ns       -0.017 ns       c4279c5
+rounds' session, rounds' extraction     -0.010 ns       -0.092 ns       c4279c5
+rounds' session, sign-off's scaling     -0.036 ns       -0.047 ns       7f59461
+sign-off                                -0.036 ns       +0.036 ns
+======================================  ==============  ==============  ==============
+
+Three causes, each read on its path:
+
+- The route step. On its own extraction the round's routed layout lost 0.038 ns of fast hold against what
+  its sessions had read before the route.
+- Corner scaling. Sign-off writes its SPEF with ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the
+  fast corner, both with ``*R_UNIT 1 OHM``: capacitance moves by 12% and resistance not at all. The rounds'
+  extraction scaled resistance by the kit's ratios too (1.17 and 0.83). On ``clknet_1_0_0_clk``, which feeds
+  the late macro gate of lane 1 through ``clock_slew_15``, both extractions hold 0.352 pF at the fast corner,
+  and the rounds' 1,685 ohm against sign-off's 2,031, so the capture clock of ``u_lane1.u_win_b_odd`` came
+  0.026 ns early in the rounds' reading. With sign-off's scaling (commit 7f59461, ``scripts/spef.tcl`` only;
+  the clock reports and hand-off views keep the kit's) the rounds' session reads sign-off's -0.0359 ns on the
+  same endpoint.
+- The port budgets' reference pin. At the slow corner the worst setup path of the rounds' session is
+  ``m_axis_tready`` to ``u_merger.blocks_out[14]``, whose input delay counts from
+  ``u_lane1.u_hash.win_wr_data[10]$_DFF_P_/CLK`` at 3.904 ns there; sign-off's one-corner run counts it from
+  ``u_lane1.u_search.u_current_side.u_capture_b.cap_odd[9]$_DFF_P_/CLK`` at 3.821 ns. The 0.083 ns between
+  them is the whole gap. With three corners loaded, the mean-arrival reference is right at one corner only, so
+  the rounds repair input paths against a later reference than sign-off's at the slow corner.
+
+A first guess, the vias (the platform's ``set_layer_rc`` leaves 2 ohm a cut in the database, the kit's LEF
+gives 20), was tried: setting the kit's cut resistance before the extraction left that path's timing unchanged
+to the fourth digit, so it was not kept.
+
+The last round now repairs hold with the 80 ps of margin of the rounds before it, and passes a layout through
+only with hold at that margin (commit ff5bc77), and the rounds' extraction is scaled as sign-off scales its own
+(commit 7f59461).
