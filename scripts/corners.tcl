@@ -46,32 +46,7 @@ proc read_corner_libraries {corner} {
 # the fast corner to minimum RC with adjust_rc. The factors are the median ratios of the kit's max and min
 # OpenRCX sets to its nominal set (libs.tech/librelane/openrcx/ihp-sg13g2.{max,min,nom}.magic.rules),
 # for resistance, coupling and ground capacitance.
-#
-# The ECO rounds' extraction (scripts/spef.tcl) takes sign-off's scaling instead: its SPEF of the slow corner
-# carries *C_UNIT 1.12 PF and of the fast corner 0.88 PF, both with *R_UNIT 1 OHM, so every capacitance moves
-# by 12% and no resistance does. With the kit's factors, the fast corner's wires lost 17% of their resistance
-# and the slow corner's gained 17%: on the last round's final layout at c4279c5 the rounds' timing session read
-# fast-corner hold -0.010 ns where sign-off read -0.036 ns (the late clock of u_lane1.u_win_b_odd on
-# clknet_1_0_0_clk, 1,685 ohm against sign-off's 2,031), and slow-corner setup -0.092 ns where sign-off read
-# +0.036 ns. The clock reports and the hand-off views keep the kit's factors.
-proc corner_rc_factors {corner {scaling kit}} {
-  if {$scaling eq "signoff"} {
-    switch $corner {
-      slow {
-        return {1.0 1.12 1.12}
-      }
-      fast {
-        return {1.0 0.88 0.88}
-      }
-      typ {
-        return {1.0 1.0 1.0}
-      }
-    }
-    error "unknown corner '$corner', expected slow, typ or fast"
-  }
-  if {$scaling ne "kit"} {
-    error "unknown RC scaling '$scaling', expected kit or signoff"
-  }
+proc corner_rc_factors {corner} {
   switch $corner {
     slow {
       return {1.17 1.10 1.155}
@@ -96,11 +71,11 @@ proc database_is_routed {} {
   return 0
 }
 
-proc extract_corner {corner spef {scaling kit}} {
+proc extract_corner {corner spef} {
   if {![database_is_routed]} {
     error "the database has no routed signal net, so there is nothing to extract"
   }
-  lassign [corner_rc_factors $corner $scaling] resistance coupling ground
+  lassign [corner_rc_factors $corner] resistance coupling ground
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::hmf_rcx_rules
   # A model index missing from the rules only warns and skips the extraction.

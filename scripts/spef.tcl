@@ -11,8 +11,7 @@ file mkdir $::env(HMF_HANDOFF)
 read_db $database
 set design [[ord::get_db_block] getName]
 set path $::env(HMF_HANDOFF)/${design}_$corner.spef
-# Scaled as sign-off scales its own extraction (scripts/corners.tcl, RC scaling by corner).
-extract_corner $corner $path signoff
+extract_corner $corner $path
 
 # PINS AND PLACES AT THE EXTRACTION
 # The ECO sessions compare each net's pins with these and estimate the nets that changed, except a net that
