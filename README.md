@@ -63,7 +63,23 @@ mode. The run ended `SIGNOFF FAIL hailsham_mf (not signed off): 28 passed; faile
 because `runs/signoff.csv` holds 1.0), with drc, lvs, routing, electrical and ir passing and power 58.07 mW.
 Scan shift (15,899 bits), the four-state run, utilization (51.69%), TopMetal2, the power ratios (idle 3.16 mW,
 9.0%) and IR drop (0.51% VDD, 0.52% VSS) passed; the BIST fault test and the stricter antenna deck had not ended
-when these records were written. The 1.1 column below still comes from the run at 251ea6c.
+when these records were written.
+
+The hold miss was read on its path (`runs/clock_tree.rst`, section Sign-off's hold against the rounds' own
+timing). The route step took 0.038 ns of fast-corner hold from what the round's sessions had read, and the rounds'
+extraction scaled resistance by the kit's ratios (0.83 at the fast corner) where sign-off scales only
+capacitance, which put the late macro clock of `u_lane1.u_win_b_odd` 0.026 ns early. Commit ff5bc77 gives the
+last round the 80 ps of hold margin of the rounds before it, and passes a layout through only at that margin.
+The last round of ff5bc77, run alone on the same eco2 layout (development build, not a clean checkout), passed
+every sign-off check but record (results below and in `runs/clock_tree.rst`), and its clock tree record meets
+every clock target (spread 0.444 ns at the slow corner, 0.315 ns typical, latest macro 0.150 ns). The 1.1
+column below is that run. Sign-off's scaling in the rounds' extraction (commit 7f59461) also passed sign-off's
+slack in a development run, but left 0.528 ns of spread by the clock tree record, which keeps the kit's maximum
+RC, so it was taken back out (commit 224a2df).
+
+A run from a clean checkout at ff5bc77 (`make signoff SIGNOFF_ARGS=--record`) ran the flow to the GDS and the
+first ECO round, and was stopped in the second round, since the whole run needs about five and a half hours and
+did not fit beside the development runs. So release 1.1 is not declared yet.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -77,70 +93,71 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
 - at 483b462, from a clean checkout: the release run above.
 
-| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, last ECO round at 251ea6c on the first run's first-round layout (development build) |
+| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, last ECO round of ff5bc77 alone on an eco2 layout (development build) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass (bench, gatesim) | pass (bench, gatesim) |
 | coverage | 90% lines and branches | 99.43% lines, 98.70% branches | 99.43% lines, 98.70% branches |
 | mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass (90% over all, 90% in control logic) |
-| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,371 placed (0.982 mm2) |
+| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,490 placed (0.983 mm2) |
 | RTL against the routed netlist (rtl, equiv) | proved | pass | pass |
-| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | **-0.008 ns, 2 endpoints** (func and BIST, walker state to a window macro's address) |
-| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.033 ns, every mode |
-| hold, typical corner | no negative slack | +0.115 ns | +0.109 ns |
+| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | +0.037 ns (func), +0.038 ns (BIST) |
+| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.044 ns, every mode |
+| hold, typical corner | no negative slack | +0.115 ns | +0.113 ns |
 | slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | pass |
 | buffer at each switching port | every port | pass | pass |
 | routing, LVS, parasitics | clean | pass | pass |
-| clock pin slew, typical | 150 ps | pass (102 ps) | pass (109 ps) |
-| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.364 ns) |
-| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | **0.679 ns** (0.413 ns at the typical corner) |
-| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.106 ns |
+| clock pin slew, typical | 150 ps | pass (102 ps) | pass (99 ps) |
+| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.194 ns) |
+| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | 0.444 ns (0.315 ns at the typical corner) |
+| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.150 ns |
 | delay buffers ahead of a gate | none | 85 | none |
 | gate clock pin slew, typical | 150 ps | 243 ps | 35 ps |
-| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.8 mV) |
-| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.51% VDD (6.06 mV), 0.52% VSS (6.18 mV) |
-| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 58.1 mW by sign-off; 58.9 mW by the own check (23.9 mW macros) |
-| idle and one-lane power (own check) | 15% and 60% | 9.3% and 53.3% (idle 4.60 mW) | 9.1% and 52.9% (idle 3.20 mW) |
+| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.75 mV) |
+| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.51% VDD (6.09 mV), 0.52% VSS (6.18 mV) |
+| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 58.1 mW by sign-off (13.0 mW clock, 23.1 mW macros); 58.9 mW by the own check |
+| idle and one-lane power (own check) | 15% and 60% | 9.3% and 53.3% (idle 4.60 mW) | 9.0% and 52.9% (idle 3.17 mW) |
 | antenna, flow's checker and sign-off | clean | clean | clean |
 | antenna, stricter deck (own check) | ratio 220 at most | pass, no gate over 200 | pass, no gate over 200 |
 | DRC | clean | pass (main rules; the extra rules are not run) | pass (main rules; the extra rules are not run) |
 | BIST fail path, top level (own check) | fail and done on a stuck bit | pass, 8 cases on the RTL and the netlist | pass, 8 cases on the RTL and the netlist |
 | scan shift, eight chains (own check) | no bit lost | pass, 15,900 bits | pass, 15,899 bits |
 | no unknown control output after reset (own check) | none | pass | pass |
-| utilization (own check) | 53% | 52.65% | 51.68% |
+| utilization (own check) | 53% | 52.65% | 51.71% (sign-off's figure) |
 | nothing on TopMetal2 (own check) | none | none | none |
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
 
 Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
-`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the last ECO round at 251ea6c, run alone on the
-first-round layout of the first whole run of the new clock tree (development build, flow at ca57f55), with
-sign-off and the own checks at 251ea6c (`runs/clock_tree.rst`); the clock rows are the clock tree record of the
-final layout. The scan, four-state, BIST, antenna and TopMetal2 rows passed in that run too, with 15,899 scan
-bits.
+`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the last ECO round at ff5bc77, run alone on the
+eco2 layout of commit 04626be (development build; the flow and first round from the first whole run of the new
+clock tree), with sign-off (`SIGNOFF FAIL hailsham_mf (not signed off): 29 passed; failed: record`, record against
+1.0's figures) and the own checks at ff5bc77 (`runs/clock_tree.rst`, section The last round with 80 ps of hold
+margin); the clock rows are the clock tree record of its final layout. Rows that name no new figure passed in that
+run as well. The BIST fault test and the stricter antenna deck had not ended when this table was written; the
+values of those two rows are from the run at 251ea6c.
 
 ## Open items
 
 Release 1.1 is open on these items (see Status):
 
-- Setup at the slow corner: -0.008 ns on 2 endpoints in the run at 251ea6c, and -0.098 ns in the first whole run.
-  In both the last round's own sessions read the layout as clean (+0.041 and +0.062 ns). The first miss came from
-  its route step, which rerouted five nets of the path `m_axis_tready` to `u_merger.blocks_out[14]` that the
-  round had not touched. The last round now times the routed layout on its own extraction and repairs what it
-  finds. Its first sign-off (c4279c5, development build) passed setup and failed hold at the fast corner by
-  0.036 ns on 2 endpoints (a BIST data input of `u_lane1.u_win_b_odd`), which its own sessions had read at
-  +0.028 ns or more; its route step is again the likely cause, not yet read.
+- Timing after the last route step. The last round of ff5bc77 met setup and hold at sign-off in a development
+  run, with 80 ps of hold margin against a gap of 64 ps between its own reading and sign-off's on the c4279c5
+  layout (0.038 ns from its route step, 0.026 ns from the kit's resistance scaling). The margin covers what was
+  seen once; a run from a clean checkout has still to show it.
 - Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c, and 0.832 ns on the eco2 layout at afa3a64
   (five registers behind a slew buffer). On the eco2 layout at 04626be the sinks below the tree's repeaters lay
   within 0.501 ns by the last round's extraction, and the last round lifted them to 0.448 ns on its session's
-  estimates. Its routed layout met the target (0.444 ns at the slow corner by the clock tree record, commit
-  c4279c5, development build); a run from a clean checkout has still to show it.
+  estimates. Its routed layout met the target (0.444 ns at the slow corner by the clock tree record, commits
+  c4279c5 and ff5bc77, development builds); a run from a clean checkout has still to show it.
 - The lift raises the mean arrival that the port budgets count from (3.45 ns on the first round's layout and
   3.84 ns on the eco2 layout at 04626be, at the slow corner), so input paths into registers that it leaves near
   its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with logic.
-- The rounds' timing sessions, with all three corners loaded, read setup and hold that the repair sessions of
-  the same database do not (the last round's functional step read +0.039 ns and the timing after it -0.111 ns
-  on the same layout at c4279c5), so the rounds repair against a reading that sign-off, which times one corner
-  a run, may not share.
+- The rounds' timing sessions, with all three corners loaded, count the port budgets from another reference pin
+  than sign-off's one-corner runs: on `m_axis_tready` at the slow corner 0.083 ns later, so the rounds read setup
+  -0.047 ns where sign-off read +0.036 ns, and repair input paths that sign-off passes. Their extraction scales
+  resistance by the kit's ratios where sign-off scales only capacitance. Repairs on sign-off's scaling with the
+  clock step on the kit's were tried once in a development run (setup +0.045 ns, hold +0.044 ns, spread
+  0.444 ns by sign-off's timing checks and the clock tree record), and are not in the flow.
 - OpenROAD's `repair_timing` crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`) on the eco2 layout at
   afa3a64 read straight from `6_final.odb`, with the router's callbacks on and no nets loaded; what turns them on
   was not found. Starting the router's incremental mode around the repairs avoided the crash but stopped the
@@ -149,10 +166,8 @@ Release 1.1 is open on these items (see Status):
 - Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
   The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - No run of 1.1 has been made from a clean checkout to its end, and `runs/signoff.csv` still holds release 1.0's
-  figures, so sign-off's record check fails against it. A run from a clean checkout at 04626be stopped in the
-  first round's loads step on an sg13g2_o21ai_1 over its slew limit, which has no larger size; commit c4279c5
-  leaves such a driver to the functional step's repair, and that round then ran through its repairs at every
-  corner with nothing negative before it was stopped for lack of time. The release run of 1.1 is still to come.
+  figures, so sign-off's record check fails against it. The run at ff5bc77 was stopped in its second round. The
+  release run of 1.1 (about five and a half hours on eight threads, then `--release`) is still to come.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650
   (six lines a session in the last round).
 - The lift takes setup from paths launched in lifted subtrees (the functional step read -0.212 ns before its
