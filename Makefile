@@ -13,7 +13,7 @@ ORFS_ANY := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 ORFS := $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco1 eco2 eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
+.PHONY: ci ci-model ci-function ci-early flow-inputs synth floorplan place cts route finish eco1 eco2 eco3 eco4 eco ci-flow flow-settings check-constraints check-floorplan placed-timing layout-image cell-count \
   power-ratios views own-checks signoff clean-flow
 
 # TEST COMMAND
@@ -94,15 +94,16 @@ finish: route
 # Rounds of repair on the routed database, each in a variant of its own. flow/eco_round.py lists the rounds and
 # their settings, and runs a round: the starting layout extracted at each corner, the steps before the repairs,
 # the repair steps of flow/eco.tcl (func, bist, shift, setup), each followed by the timing of every mode at every
-# corner, then route and the flow's final report and GDS. The last round (eco) first times the layout of the
-# round before on its own extraction and passes it through unchanged when nothing is negative. A round is redone
-# when the flow's inputs, the round before it, the ECO scripts or its own settings change, and each target brings
-# the rounds before it up to date first. The round's summary, with the STA-1651 lines of each session and the time of each stage, is
-# eco_summary.txt in its results folder.
+# corner, then route and the flow's final report and GDS. The rounds after the second (eco3, eco4 and the last,
+# eco) first time the layout of the round before on their own extraction and pass it through unchanged when it
+# meets their pass-through levels and their steps before the repairs change nothing. A round is redone when the
+# flow's inputs, the round before it, the ECO scripts or its own settings change, and each target brings the
+# rounds before it up to date first. The round's summary, with the STA-1651 lines of each session and the time
+# of each stage, is eco_summary.txt in its results folder.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/hailsham_mf/eco
 ECO_ROUND := python3 flow/eco_round.py --work-home $(WORK_HOME) --flow-home $(FLOW_HOME) --cores $(NUM_CORES)
 
-eco1 eco2 eco: finish
+eco1 eco2 eco3 eco4 eco: finish
 	$(ECO_ROUND) $@
 
 # CI: PLACEMENT, THEN THE CHECKS

@@ -25,14 +25,16 @@ ROUNDS = [
     # own Metal2, so only routed nets show which inputs need one. Drivers over a load or slew limit on the
     # extracted wires are sized up (scripts/eco_loads.tcl), because repair_design decides with estimated wires.
     # Hold is repaired with 80 ps of margin: on the third pass a round's own extraction read BIST hold
-    # -0.054 ns at the fast corner where sign-off read -0.103 ns on the same path.
-    {"name": "eco1", "hold_margin": "0.08", "settings": {}, "pre_steps": ["diodes", "loads"]},
+    # -0.054 ns at the fast corner where sign-off read -0.103 ns on the same path. The first two rounds time on
+    # the kit's scaling and leave a logic cell that cannot be sized to repair_design (HMF_LOADS_BUFFER none), so
+    # that their layouts stay those of the run at commit ff5bc77, on which the rounds after them were tried.
+    {"name": "eco1", "hold_margin": "0.08", "rc_scaling": "kit", "settings": {}, "pre_steps": ["diodes", "loads"]},
     # The first round's repairs and antenna diodes are routed with its last step, so only this round's
     # extraction sees their wires. Before the same repairs on that layout, the clock groups behind the gates
     # are balanced again on the routed wires and the early part of the tree is brought up towards its latest
     # sink (scripts/eco_clock.tcl), which the tree step, working on placement estimates, cannot see, and the
     # loads are sized.
-    {"name": "eco2", "hold_margin": "0.08", "settings": {}, "pre_steps": ["clock", "loads"]},
+    {"name": "eco2", "hold_margin": "0.08", "rc_scaling": "kit", "settings": {}, "pre_steps": ["clock", "loads"]},
     # The route step of a round routes the nets that it touched, and the detailed router rips up and reroutes
     # untouched neighbours as well, which only an extraction after it shows. On the first whole run of the
     # gated tree, five untouched nets of the path from m_axis_tready to u_merger.blocks_out[14] gained up to
@@ -41,15 +43,34 @@ ROUNDS = [
     # that the clock step had changed came 0.40 ns later once routed again. This round times the layout of the
     # round before on its own extraction, at every corner and in every mode, and runs its clock step, which
     # lifts only subtrees more than 0.45 ns before the latest sink and buffers clock pins over their slew
-    # limit. When nothing is negative and the clock step changes nothing, it passes the layout through
-    # unchanged; else it repairs, with 20 ps of setup margin, so that it touches only the paths that fail, and
-    # routes again. Its layout is the final one. Hold takes the 80 ps of the rounds before: on the eco2 layout
-    # at c4279c5, with 20 ps, the round's sessions read fast-corner hold +0.028 ns and sign-off read -0.036 ns
-    # on u_lane1.u_win_b_odd's BIST data inputs (the same kind of path as the first round's gap). The layout
-    # passes through only with hold at that margin or better.
-    {"name": "eco", "hold_margin": "0.08", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"},
-     "pre_steps": ["clock"], "pre_step_settings": {"clock": {"HMF_CLOCK_GROUPS": "0", "HMF_CLOCK_SPREAD_NS": "0.45"}},
-     "only_on_failure": True},
+    # limit, and its loads step, which also buffers a logic cell that cannot be sized. When nothing is negative,
+    # hold is at 80 ps and the steps change nothing, it passes the layout through unchanged; else it repairs,
+    # with 20 ps of setup margin, so that it touches only the paths that fail, and routes again. Hold takes
+    # the 80 ps of the rounds before. It times and repairs on sign-off's scaling (capacitance alone), since
+    # with the kit's the fast corner read hold 0.026 ns better than sign-off behind long clock wires (eco2
+    # layout at commit c4279c5); its clock step lifts on the kit's, as the clock tree record measures.
+    {"name": "eco3", "hold_margin": "0.08", "rc_scaling": "signoff", "settings": {"HMF_ECO_SETUP_MARGIN": "0.02"},
+     "pre_steps": ["clock", "loads"],
+     "pre_step_settings": {"clock": {"HMF_CLOCK_GROUPS": "0", "HMF_CLOCK_SPREAD_NS": "0.45"},
+                           "loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
+     "only_on_failure": True, "pass_setup": "0.0", "pass_hold": "0.08"},
+    # Nothing times the layout after a round's route step but the next round. In the run at commit ff5bc77 the
+    # last round's sessions read setup +0.048 ns and fast hold +0.071 ns before its route step, and sign-off
+    # read -0.008 ns (m_axis_tready to u_merger.blocks_out[10]) and -0.002 ns (u_lane1.u_collar.expect_issue
+    # to u_lane1.u_win_a_odd.u_macro/A_BIST_DIN[58]) on the routed layout, with one driver over its slew
+    # limit. These two rounds time the routed layout of the round before on sign-off's scaling, with which
+    # a session read sign-off's own hold slack on the same layout, and size or buffer drivers over a limit.
+    # A layout with setup at 5 ps or more, hold at 20 ps or more and nothing to size passes through, at the
+    # cost of the extraction, the timing and the loads step (about ten minutes). Else the round repairs the
+    # endpoints under 30 ps of setup and 50 ps of hold, fewer than the round before touched, and routes again;
+    # the second of them checks the first one's route step in turn. A round with a clock step is not repeated
+    # here: the clock step would lift again on a layout that the round before has already lifted.
+    {"name": "eco4", "hold_margin": "0.05", "rc_scaling": "signoff", "settings": {"HMF_ECO_SETUP_MARGIN": "0.03"},
+     "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
+     "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
+    {"name": "eco", "hold_margin": "0.05", "rc_scaling": "signoff", "settings": {"HMF_ECO_SETUP_MARGIN": "0.03"},
+     "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
+     "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
 ]
 
 # SETTINGS
@@ -73,7 +94,7 @@ PRE_STEP_SETTINGS = {
     "diodes": {"HMF_DIODE_RATIO": "120", "HMF_DIODE_DISTANCE_UM": "150"},
     "clock": {"HMF_CLOCK_GROUP_UM": "100", "HMF_CLOCK_DONOR_UM": "100", "HMF_CLOCK_GROUPS": "1",
               "HMF_CLOCK_SPREAD_NS": "0.40"},
-    "loads": {"HMF_LOADS_SIZE": "8"},
+    "loads": {"HMF_LOADS_SIZE": "8", "HMF_LOADS_BUFFER": "none"},
 }
 COMMON_SCRIPTS = ["flow/eco.tcl", "scripts/eco_snapshot.tcl", "scripts/eco_timing.tcl", "scripts/spef.tcl",
                   "scripts/corners.tcl", "flow/eco_round.py"]
@@ -105,6 +126,7 @@ class Round:
         self.reports = variant_folder(options.work_home, "reports", self.name)
         self.start = variant_folder(options.work_home, "results", previous)
         self.spef_dir = self.objects / "spef"
+        self.clock_spef_dir = self.objects / "spef_clock"
         self.times = []
 
     # HASH BY CONTENT
@@ -170,28 +192,38 @@ class Round:
                              "parasitics that do not match the netlist")
 
     # EXTRACTION
+    # Every corner scaled as the round's entry says (rc_scaling): "kit" scales resistance and capacitance by the
+    # kit's ratios, as the clock reports and the hand-off views do; "signoff" scales capacitance alone, as sign-off
+    # scales its own extraction, so that the round's sessions read the slack that sign-off reads. A round on
+    # sign-off's scaling with a clock step extracts the slow corner once more with the kit's scaling, on which
+    # the clock step lifts the tree, as the clock tree record measures it.
     def extract(self):
+        scaling = self.entry["rc_scaling"]
+        jobs = [(f"spef_{corner}", corner, scaling, self.spef_dir) for corner in CORNERS]
+        if "clock" in self.entry["pre_steps"] and scaling != "kit":
+            jobs.append(("spef_clock_slow", "slow", "kit", self.clock_spef_dir))
         processes = []
-        for corner in CORNERS:
-            log = open(self.logs / f"spef_{corner}.log", "w")
+        for stem, corner, scaling, folder in jobs:
+            log = open(self.logs / f"{stem}.log", "w")
             environment = dict(os.environ, HMF_CORNER=corner, HMF_DB=str(self.start / "6_final.odb"),
-                               HMF_HANDOFF=str(self.spef_dir), FLOW_HOME=str(self.options.flow_home))
+                               HMF_HANDOFF=str(folder), HMF_RC_SCALING=scaling,
+                               FLOW_HOME=str(self.options.flow_home))
             command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(self.options.extract_threads),
                        str(ROOT / "scripts/spef.tcl")]
-            processes.append((corner, subprocess.Popen(command, env=environment, stdout=log,
-                                                       stderr=subprocess.STDOUT), log))
+            processes.append((stem, subprocess.Popen(command, env=environment, stdout=log,
+                                                     stderr=subprocess.STDOUT), log))
         failed = []
-        for corner, process, log in processes:
+        for stem, process, log in processes:
             code = process.wait()
             log.close()
-            text = read_text(self.logs / f"spef_{corner}.log")
+            text = read_text(self.logs / f"{stem}.log")
             if code != 0 or not re.search(r"^Parasitics: wrote", text, re.M):
-                failed.append(corner)
+                failed.append(stem)
                 print("\n".join(text.splitlines()[-10:]), flush=True)
         if failed:
-            raise RoundError(f"extraction failed at {' '.join(failed)}, see {self.logs}/spef_*.log")
-        for corner in CORNERS:
-            self.check_spef_warnings(f"spef_{corner}")
+            raise RoundError(f"extraction failed: {' '.join(failed)}, see {self.logs}")
+        for stem, *_ in jobs:
+            self.check_spef_warnings(stem)
 
     # STEPS BEFORE THE REPAIRS
     def pre_step_settings(self, step):
@@ -201,8 +233,11 @@ class Round:
         target = self.objects / step / "6_final.odb"
         target.parent.mkdir(parents=True, exist_ok=True)
         stem = f"6_0_eco_{step}"
+        # The clock step lifts the tree on the kit's scaling, as the clock tree record measures it.
+        spef = self.clock_spef_dir if step == "clock" and self.entry["rc_scaling"] != "kit" else self.spef_dir
         self.run(self.session(f"scripts/eco_{step}.tcl", stem, self.options.cores, CORNERS="slow",
-                              **self.pre_step_settings(step), HMF_DB=source / "6_final.odb", HMF_OUT=target),
+                              **self.pre_step_settings(step), HMF_DB=source / "6_final.odb", HMF_OUT=target,
+                              HMF_ECO_SPEF_DIR=spef),
                  stem)
         self.check_spef_warnings(stem)
         if not target.exists():
@@ -212,13 +247,19 @@ class Round:
     # Changes that a pre-step made, from its log: the clock step names the clock nets that it changed. A round
     # that may pass its layout through takes only pre-steps that say so.
     def pre_step_changes(self, step):
-        if step != "clock":
-            raise RoundError(f"the step {step} does not report its changes, so the round cannot pass through")
         log = read_text(self.logs / f"6_0_eco_{step}.log")
-        found = re.findall(r"^ECO clock: (\d+) clock nets to route again$", log, re.M)
-        if len(found) != 1:
-            raise RoundError(f"6_0_eco_{step}: {len(found)} lines of changed clock nets, expected 1")
-        return int(found[0])
+        if step == "clock":
+            found = re.findall(r"^ECO clock: (\d+) clock nets to route again$", log, re.M)
+            if len(found) != 1:
+                raise RoundError(f"6_0_eco_{step}: {len(found)} lines of changed clock nets, expected 1")
+            return int(found[0])
+        if step == "loads":
+            found = re.findall(r"^ECO loads: (\d+) drivers sized, (\d+) buffered, (\d+) left to", log, re.M)
+            if len(found) != 1:
+                raise RoundError(f"6_0_eco_{step}: {len(found)} lines of sized drivers, expected 1")
+            sized, buffered, left = map(int, found[0])
+            return sized + buffered + left
+        raise RoundError(f"the step {step} does not report its changes, so the round cannot pass through")
 
     # REPAIRS
     def repair(self, step, source):
@@ -302,7 +343,8 @@ class Round:
         for path in sorted(logs.glob("6_*")):
             if path.is_file() and not path.name.startswith(("6_0_eco_", "6_0_timing_")):
                 shutil.copy2(path, self.logs / path.name)
-        print(f"ECO {self.name}: setup non-negative and hold at its margin on the extraction; {copied} files of the layout passed through",
+        print(f"ECO {self.name}: setup and hold at the round's pass-through levels on the extraction, nothing changed "
+              f"before the repairs; {copied} files of the layout passed through",
               flush=True)
 
     # ROUTE
@@ -366,13 +408,14 @@ class Round:
             source = self.stage(f"step {step}", lambda: self.pre_step(step, source))
         if worst is not None:
             changes = sum(self.pre_step_changes(step) for step in self.entry["pre_steps"])
-            if worst["setup"] >= 0 and worst["hold"] >= float(self.entry["hold_margin"]) and changes == 0:
+            if (worst["setup"] >= float(self.entry["pass_setup"]) and worst["hold"] >= float(self.entry["pass_hold"])
+                    and changes == 0):
                 self.stage("pass-through", self.pass_through)
                 self.write_summary(began)
                 done.write_text(expected + "\n")
                 print(f"ECO {self.name}: done in {time.monotonic() - began:.0f} s", flush=True)
                 return expected
-            print(f"ECO {self.name}: {changes} clock nets changed, worst setup {worst['setup']:.3f} ns, hold "
+            print(f"ECO {self.name}: {changes} changes by the steps before the repairs, worst setup {worst['setup']:.3f} ns, hold "
                   f"{worst['hold']:.3f} ns; repairing", flush=True)
         for step in STEPS:
             self.stage(f"step {step}", lambda: self.repair(step, source))

@@ -46,7 +46,30 @@ proc read_corner_libraries {corner} {
 # the fast corner to minimum RC with adjust_rc. The factors are the median ratios of the kit's max and min
 # OpenRCX sets to its nominal set (libs.tech/librelane/openrcx/ihp-sg13g2.{max,min,nom}.magic.rules),
 # for resistance, coupling and ground capacitance.
-proc corner_rc_factors {corner} {
+#
+# Sign-off scales its own extraction differently: its SPEF of the slow corner carries *C_UNIT 1.12 PF and of the
+# fast corner 0.88 PF, both with *R_UNIT 1 OHM, so every capacitance moves by 12% and no resistance does. The
+# ECO rounds time and repair on that scaling (scaling "signoff"), because with the kit's factors their fast
+# corner read hold 0.026 ns better than sign-off behind long clock wires. The clock reports, the clock step's
+# lift and the hand-off views keep the kit's factors (scaling "kit").
+proc corner_rc_factors {corner {scaling kit}} {
+  if {$scaling eq "signoff"} {
+    switch $corner {
+      slow {
+        return {1.0 1.12 1.12}
+      }
+      fast {
+        return {1.0 0.88 0.88}
+      }
+      typ {
+        return {1.0 1.0 1.0}
+      }
+    }
+    error "unknown corner '$corner', expected slow, typ or fast"
+  }
+  if {$scaling ne "kit"} {
+    error "unknown RC scaling '$scaling', expected kit or signoff"
+  }
   switch $corner {
     slow {
       return {1.17 1.10 1.155}
@@ -71,11 +94,11 @@ proc database_is_routed {} {
   return 0
 }
 
-proc extract_corner {corner spef} {
+proc extract_corner {corner spef {scaling kit}} {
   if {![database_is_routed]} {
     error "the database has no routed signal net, so there is nothing to extract"
   }
-  lassign [corner_rc_factors $corner] resistance coupling ground
+  lassign [corner_rc_factors $corner $scaling] resistance coupling ground
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::hmf_rcx_rules
   # A model index missing from the rules only warns and skips the extraction.

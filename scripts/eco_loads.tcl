@@ -6,11 +6,13 @@
 # (CORNERS=slow), where loads and slews are largest, with placement estimates for any net that an earlier
 # step of the round changed, and sizes up the driver of each pin that breaks its load or slew limit
 # there: a buffer or inverter to the size HMF_LOADS_SIZE of its kind, a logic cell to the strongest drive of
-# its kind. A driver that is already that size or larger is listed and left to the functional step's
-# repair_design, which reads the same extraction for its net and buffers it (on the first round of the run at
-# commit 04626be, an sg13g2_o21ai_1, the only size of its kind, was over its slew limit). The nets on the
-# sized cell lose their wires, so that the round's route step routes them again. Reads HMF_DB and the
-# extraction in HMF_ECO_SPEF_DIR, writes HMF_OUT.
+# its kind. A logic cell that is already the strongest of its kind gets a buffer (HMF_LOADS_BUFFER) at its
+# output beside it, which takes over every load of the net; HMF_LOADS_BUFFER = none leaves it, and a buffer or
+# inverter already at that size, to the functional step's repair_design. That repair did not always mend it:
+# in the run at commit ff5bc77, the second round's step listed _68045_, an sg13g2_o21ai_1 (the only size of its
+# kind) 378 um from its one load, and sign-off read 2.53 ns of slew there at the slow corner (limit 2.507) on
+# the final layout. The nets on a sized or buffered cell lose their wires, so that the round's route step
+# routes them again. Reads HMF_DB and the extraction in HMF_ECO_SPEF_DIR, writes HMF_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HMF_ROOT)/scripts/eco_snapshot.tcl
@@ -23,6 +25,10 @@ hmf_eco_wire_rc
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set size $::env(HMF_LOADS_SIZE)
+set buffer_cell $::env(HMF_LOADS_BUFFER)
+if {$buffer_cell ne "none" && [[ord::get_db] findMaster $buffer_cell] eq "NULL"} {
+  error "ECO loads: HMF_LOADS_BUFFER '$buffer_cell' is no cell of the kit"
+}
 
 # Violating pins of one check, read from the report (capacitance in fF, slew in ns).
 proc hmf_loads_violators {check} {
@@ -69,7 +75,9 @@ foreach mode {func} {
 puts "ECO loads: [dict size $drivers] drivers over a limit at the slow corner: [dict keys $drivers]"
 
 set sized 0
+set buffered {}
 set left {}
+set dbu [$block getDbUnitsPerMicron]
 dict for {name reason} $drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -87,6 +95,35 @@ dict for {name reason} $drivers {
         set target [$other getName]
       }
     }
+  }
+  if {$target eq "" && $buffer_cell ne "none" && ![regexp {^sg13g2_(buf|inv)_} $master]} {
+    # The strongest logic cell of its kind: a buffer beside it drives the net's loads.
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+        lappend outputs $net
+      }
+    }
+    if {[llength $outputs] != 1} {
+      error "ECO loads: $name has [llength $outputs] signal outputs, expected 1"
+    }
+    set net [lindex $outputs 0]
+    set net_name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lassign [$inst getLocation] x y
+    set buffer_name $::env(HMF_ECO_ROUND)_loads_buffer_[llength $buffered]
+    insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell -buffer_name $buffer_name \
+      -net_name $::env(HMF_ECO_ROUND)_loads_net_[llength $buffered] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$block findInst $buffer_name] eq "NULL"} {
+      error "ECO loads: insert_buffer made no $buffer_name on $net_name"
+    }
+    lappend buffered $buffer_name
+    puts "ECO loads: $name ($master, the strongest of its kind) buffered by $buffer_name ($buffer_cell) ($reason)"
+    continue
   }
   if {$target eq ""} {
     lappend left "$name ($master, $reason)"
@@ -106,7 +143,8 @@ dict for {name reason} $drivers {
 # Every other instance is locked while the sized cells are legalised, so that no routed cell moves.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drivers [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drivers [$inst getName]] &&
+      [$inst getName] ni $buffered} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -117,4 +155,4 @@ foreach inst $held {
 }
 check_placement -verbose
 write_db $::env(HMF_OUT)
-puts "ECO loads: $sized drivers sized, [llength $left] left to the functional step's repair: $left"
+puts "ECO loads: $sized drivers sized, [llength $buffered] buffered, [llength $left] left to the functional step's repair: $left"

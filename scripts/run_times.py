@@ -50,7 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description="Wall time of each stage of a whole run: the flow's steps and "
                                                  "the ECO rounds.")
     parser.add_argument("--work-home", default="build/flow")
-    parser.add_argument("--rounds", nargs="+", default=["eco1", "eco2", "eco"])
+    parser.add_argument("--rounds", nargs="+", default=["eco1", "eco2", "eco3", "eco4", "eco"])
     args = parser.parse_args()
     logs = os.path.join(args.work_home, "logs/ihp-sg13g2/hailsham_mf/base")
     results = os.path.join(args.work_home, "results/ihp-sg13g2/hailsham_mf")

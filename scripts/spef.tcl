@@ -1,3 +1,6 @@
+# ECO: PARASITICS OF ONE CORNER OF A ROUTED DATABASE
+# Extracts HMF_DB at HMF_CORNER into HMF_HANDOFF with the corner scaling HMF_RC_SCALING ("kit" or "signoff",
+# see corner_rc_factors in corners.tcl), and writes beside it each net's pins and places at the extraction.
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_snapshot.tcl
 
@@ -11,7 +14,7 @@ file mkdir $::env(HMF_HANDOFF)
 read_db $database
 set design [[ord::get_db_block] getName]
 set path $::env(HMF_HANDOFF)/${design}_$corner.spef
-extract_corner $corner $path
+extract_corner $corner $path $::env(HMF_RC_SCALING)
 
 # PINS AND PLACES AT THE EXTRACTION
 # The ECO sessions compare each net's pins with these and estimate the nets that changed, except a net that
