@@ -114,12 +114,13 @@ dict for {name reason} $drivers {
       odb::dbWire_destroy [$net getWire]
     }
     lassign [$inst getLocation] x y
-    set buffer_name $::env(HMF_ECO_ROUND)_loads_buffer_[llength $buffered]
-    insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell -buffer_name $buffer_name \
-      -net_name $::env(HMF_ECO_ROUND)_loads_net_[llength $buffered] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # insert_buffer appends a number to the names that it is given, and leaves the old net on the loads.
+    set buffer [insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell \
+      -buffer_name $::env(HMF_ECO_ROUND)_loads_buffer_ -net_name $::env(HMF_ECO_ROUND)_loads_net_ \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    set buffer_name [get_full_name $buffer]
     if {[$block findInst $buffer_name] eq "NULL"} {
-      error "ECO loads: insert_buffer made no $buffer_name on $net_name"
+      error "ECO loads: insert_buffer made no buffer on $net_name"
     }
     lappend buffered $buffer_name
     puts "ECO loads: $name ($master, the strongest of its kind) buffered by $buffer_name ($buffer_cell) ($reason)"
