@@ -496,15 +496,31 @@ The tree is built in these steps.
   Where none exists, the buffer's input stays on the group's own net. A tree repeater
   left without loads is taken out with its net and the antenna diodes on it, and so on
   up the tree.
-- The last ECO round reads its own extraction of the second round's routed layout. Its
+- The third ECO round reads its own extraction of the second round's routed layout. Its
   clock step leaves the groups as they are, buffers slow clock pins, and lifts only
-  subtrees more than 0.45 ns before the latest sink. When setup is clean and hold is at
-  80 ps or better in every mode at every corner and its clock step changes nothing, the
-  layout passes through unchanged; otherwise it repairs setup with 20 ps of margin and
-  hold with 80 ps, the margin of the rounds before, and routes the touched nets again.
-  With 20 ps of hold margin, sign-off read fast-corner hold 64 ps below the round's own
+  subtrees more than 0.45 ns before the latest sink; its loads step sizes up drivers
+  over a load or slew limit and puts an sg13g2_buf_8 beside a logic cell that is
+  already the strongest of its kind. When setup is clean and hold is at 80 ps or
+  better in every mode at every corner and these steps change nothing, the layout
+  passes through unchanged; otherwise it repairs setup with 20 ps of margin and hold
+  with 80 ps, the margin of the rounds before, and routes the touched nets again. It
+  times and repairs on sign-off's corner scaling (capacitance times 1.12 at the slow
+  corner and 0.88 at the fast one, resistance unscaled), while its clock step lifts on
+  the kit's scaling, which the clock tree record uses. With the kit's scaling and
+  20 ps of hold margin, sign-off read fast-corner hold 64 ps below the round's own
   sessions on a window macro's BIST data inputs (development run at c4279c5,
   *Clock tree* records).
+- Two more rounds check what the third round's route step did, since the detailed
+  router also reroutes untouched neighbours. Each reads its own extraction (sign-off's
+  scaling) of the round before, reads the constraints again once the parasitics are in,
+  so that the port budgets count from the same register clock pin as sign-off's, and
+  runs the loads step. A layout with setup at 5 ps or
+  more and hold at 20 ps or more in every mode at every corner, and nothing to size or
+  buffer, passes through unchanged; otherwise the round repairs with 30 ps of setup
+  margin and 50 ps of hold margin and routes again, and the next round checks it in
+  turn. The run from a clean checkout at ff5bc77, which had the third round alone,
+  failed sign-off by 8 ps of setup, 2 ps of hold and one driver over its slew limit
+  after that round's route step (*Clock tree* records).
 
 In idle the only clock buffers that switch are those of the root tree to the gates and
 to the ungated registers.

@@ -27,9 +27,7 @@ set round $::env(HMF_ECO_ROUND)
 set setup_args $::env(HMF_ECO_SETUP_ARGS)
 
 proc hmf_eco_mode {sdc} {
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  hmf_eco_parasitics eco_$::step
+  hmf_eco_constraints $sdc eco_$::step
 }
 
 proc hmf_eco_report {stage} {

@@ -105,7 +105,12 @@ dict for {name reason} $drivers {
         lappend outputs $net
       }
     }
-    if {[llength $outputs] != 1} {
+    # A clock net is left to the clock step and the repairs, since a buffer there moves every sink behind it.
+    if {[llength $outputs] == 0} {
+      lappend left "$name ($master, no signal output, $reason)"
+      continue
+    }
+    if {[llength $outputs] > 1} {
       error "ECO loads: $name has [llength $outputs] signal outputs, expected 1"
     }
     set net [lindex $outputs 0]

@@ -399,6 +399,25 @@ proc hmf_eco_filter_spef {source target stale owners {renamed {}}} {
 
 # Reads the round's extraction at every corner of the session, as above. Call it after the SDC, so that
 # clock nets take the clock wire values.
+# CONSTRAINTS AND PARASITICS OF A MODE
+# The port budgets count from the register clock pin nearest the mean clock arrival when the SDC is read
+# (at_mean_arrival). Read ahead of the parasitics, it took a pin 0.026 ns earlier than sign-off's on the final
+# layout of the run at commit ff5bc77, and the session read setup +0.018 ns from m_axis_tready where sign-off
+# read -0.008 ns. With HMF_ECO_SDC_AGAIN = 1 the SDC is read again once the parasitics are in (the session then
+# read -0.0055 ns), and the parasitics once more, since a load set after them is timed wrongly until then.
+proc hmf_eco_constraints {sdc label} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  hmf_eco_parasitics $label
+  if {$::env(HMF_ECO_SDC_AGAIN) eq "1"} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    hmf_eco_parasitics $label
+  } elseif {$::env(HMF_ECO_SDC_AGAIN) ne "0"} {
+    error "ECO: HMF_ECO_SDC_AGAIN is '$::env(HMF_ECO_SDC_AGAIN)', expected 0 or 1"
+  }
+}
+
 proc hmf_eco_parasitics {label} {
   set spef_dir $::env(HMF_ECO_SPEF_DIR)
   set work $::env(OBJECTS_DIR)/parasitics/$label

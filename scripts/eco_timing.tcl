@@ -8,9 +8,7 @@ read_db $::env(HMF_DB)
 hmf_eco_wire_rc
 set ::clock_tree_built 1
 set mode $::env(HMF_MODE)
-read_sdc $::env(HMF_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-hmf_eco_parasitics timing_$::env(HMF_ECO_STEP)_$mode
+hmf_eco_constraints $::env(HMF_ROOT)/constraints/$mode.sdc timing_$::env(HMF_ECO_STEP)_$mode
 
 proc worst {corner delay} {
   sta::redirect_string_begin
