@@ -16,7 +16,10 @@ parts) against the requirements and the changed specification. Rows L1 to L9 com
 tree's fourth part (the lift of the routed tree's early subtrees) against the requirements and the changed
 specification, with no run read. Rows M1 to M9 come from a reading of the slow clock pins buffered in groups,
 the donor nets of the ECO rounds and the last round's clock step against the requirements and the changed
-specification, with no run read. Run names refer to the test plan in the specification.
+specification, with no run read. Rows N1 to N9 come from a reading of the third ECO round on sign-off's corner
+scaling and the two check-and-fix rounds after it against the requirements and the changed specification, with
+no run read; their answers name the runs that were made for them. Run names refer to the test plan in the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +491,82 @@ specification, with no run read. Run names refer to the test plan in the specifi
        delay buffers by their round's prefix (eco2_clock_delay_*) and its slew
        buffers apart (it had matched eco_*, the last round's slew buffers).
      - clock tree record (delay buffers ahead of gates)
+   * - N1
+     - The last check-and-fix round can repair and route again, and nothing but
+       sign-off times what its route step did (the third round's route step took
+       28 ps of setup and 73 ps of hold in the run at ff5bc77).
+     - serious
+     - None in the flow. Sign-off extracts and times the final layout, and each
+       round's log says whether it passed the layout through or repaired it. A
+       third check round would cost about ten minutes when it passes through.
+     - sign-off slack and electrical on the final layout; the last round's log
+   * - N2
+     - The pass-through levels (5 ps of setup, 20 ps of hold) are not tied to
+       sign-off's own timing, and the one gap on record (64 ps of hold) is larger
+       than both.
+     - serious
+     - The check rounds time on sign-off's scaling and read the constraints again
+       once the parasitics are in, so that the port budgets count from sign-off's
+       reference pin (specification changed). On the final layout of the run at
+       ff5bc77 such a session read setup -0.0055 ns and hold -0.0024 ns where
+       sign-off read -0.0077 and -0.0024 ns. The remaining 2 ps is under the setup
+       level.
+     - a session on that layout (*Clock tree* records); sign-off slack
+   * - N3
+     - The clock step lifts and buffers on the kit's scaling while the repairs and
+       sign-off use sign-off's, so a clock pin near the slew bar could read over it
+       at sign-off.
+     - moderate
+     - None. At the slow corner the kit's scaling multiplies resistance by 1.17 and
+       capacitance by 1.10, sign-off's capacitance alone by 1.12, so the kit's
+       reading of a clock wire is the slower one. The clock targets are those of the
+       clock tree record, which uses the kit's scaling.
+     - clock pin slew at sign-off (electrical); clock tree record
+   * - N4
+     - The check rounds have no clock step, yet their route steps can move clock
+       wires, and a subtree, macro or clock pin can then miss a clock target.
+     - moderate
+     - None in the rounds. Their repairs do not edit clock nets, and the clock tree
+       record on the final layout measures every target.
+     - clock tree record on the final layout
+   * - N5
+     - The buffer beside a strongest logic cell is not specified: which loads move,
+       clock gates and tie cells, its site, antennas and scan.
+     - moderate
+     - Every load of the net moves to the buffer, which is placed at the driver and
+       legalised with every other cell held. Clock nets are left to the clock step
+       and the repairs (specification changed). The route step repairs antennas on
+       the new nets, and the repair steps that follow time every mode.
+     - the loads step's log; sign-off hold, antenna and electrical; scan shift
+   * - N6
+     - The 80 ps of hold margin was derived from a gap seen with the kit's scaling,
+       yet the third round keeps it on sign-off's scaling, and the check rounds use
+       50 ps and 20 ps.
+     - moderate
+     - The scaling's share of that gap (26 ps) is gone on sign-off's scaling. The
+       route step's share stays (about 47 ps in the run at ff5bc77), and the check
+       rounds route fewer nets. Not measured beyond that run.
+     - sign-off hold at the fast corner; the rounds' logs
+   * - N7
+     - A driver that the loads step cannot mend keeps it finding something, so no
+       round passes through; fanout is not among its checks.
+     - moderate
+     - The rounds are a fixed list, so nothing loops. A driver left over counts as a
+       change and goes to the functional step's repair_design, which also mends
+       fanout on the Liberty and SDC limits.
+     - sign-off electrical; the loads step's log
+   * - N8
+     - Each round adds run time, and a threshold of a few picoseconds can make a
+       rerun repair where the first run passed through.
+     - moderate
+     - Every flow and ECO session runs on eight threads, and each round writes its
+       decision to its log and its stage times to eco_times.txt. A round that passes
+       through takes about ten minutes.
+     - scripts/run_times.py; the release run against runs/signoff.csv
+   * - N9
+     - "Setup is clean" has no figure, and the text does not say that every mode is
+       timed again after each repair step.
+     - wording
+     - Setup at 0 ns or better (specification changed). The rounds time every mode
+       at every corner after each repair step, and their logs print each reading.
+     - the rounds' logs

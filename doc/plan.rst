@@ -500,7 +500,8 @@ The tree is built in these steps.
   clock step leaves the groups as they are, buffers slow clock pins, and lifts only
   subtrees more than 0.45 ns before the latest sink; its loads step sizes up drivers
   over a load or slew limit and puts an sg13g2_buf_8 beside a logic cell that is
-  already the strongest of its kind. When setup is clean and hold is at 80 ps or
+  already the strongest of its kind (every load of the net moves to the buffer, and
+  clock nets are left alone). When setup is at 0 ns or better and hold at 80 ps or
   better in every mode at every corner and these steps change nothing, the layout
   passes through unchanged; otherwise it repairs setup with 20 ps of margin and hold
   with 80 ps, the margin of the rounds before, and routes the touched nets again. It
