@@ -271,3 +271,32 @@ On the final layout of that run, after the two ECO rounds (``eco/6_final.v`` and
 own-checks`` at commit 498e027), the script read 3.04 mW idle (8.7%), 30.90 mW for one lane (52.8%) and 58.52 mW
 for the workload, with 0.50% and 0.51% of IR drop at 1.25 times it. Sign-off's own figure for the workload is
 57.7 mW (23.1 mW macros, 12.7 mW clock, 17.5 mW sequential, 4.4 mW combinational), and its IR check 0.39% (4.7 mV).
+
+The run from a clean checkout at ff5bc77 (flow, three ECO rounds, ``make signoff``; it failed sign-off on slack
+and one slew, *Clock tree structure*, section The run from a clean checkout at ff5bc77) read, from the own checks
+on its final layout:
+
+::
+
+    run        window (ns)             std-cell mW  macro mW  total mW  nets with activity  macro mW, OpenSTA
+    idle       5783 to 25792                  3.15      0.01      3.17      63301 of 63301                0.01
+    one_lane   4604 to 863179                19.20     11.94     31.14      63301 of 63301                6.25
+    workload   213760 to 644256              34.95     23.90     58.85      63301 of 63301               23.11
+    idle std-cell power / full-load std-cell power: 9.0% (limit 15%) pass
+    one-lane total power / full-load total power: 52.9% (limit 60%) pass
+    IR drop of VDD at 1.25 times the workload power: 6.21 mV, 0.52% (limit 2.0%) at (1789.04, 1209.60) um on Metal1 pass
+    IR drop of VSS at 1.25 times the workload power: 6.29 mV, 0.52% (limit 2.0%) at (1746.33, 1205.82) um on Metal1 pass
+
+Sign-off's figures of the same run, by group:
+
+=============  =================  ===========================
+group          release 1.0 (mW)   clean run at ff5bc77 (mW)
+=============  =================  ===========================
+sequential     17.7               17.52
+combinational  4.5                4.44
+clock          27.1               12.99
+macro          23.1               23.11
+total          72.4               58.05
+=============  =================  ===========================
+
+Idle standard-cell power fell from 4.58 mW (release 1.0) to 3.15 mW.
