@@ -75,6 +75,7 @@ foreach mode {func} {
 puts "ECO loads: [dict size $drivers] drivers over a limit at the slow corner: [dict keys $drivers]"
 
 set sized 0
+set resized {}
 set buffered {}
 set left {}
 set dbu [$block getDbUnitsPerMicron]
@@ -143,14 +144,15 @@ dict for {name reason} $drivers {
     }
   }
   puts "ECO loads: $name sized from $master to $target ($reason)"
+  lappend resized $name
   incr sized
 }
 
-# Every other instance is locked while the sized cells are legalised, so that no routed cell moves.
+# Every other instance is locked while the sized cells and the new buffers are legalised, so that no routed
+# cell moves. A buffered driver stays locked, since its input nets keep their wires.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drivers [$inst getName]] &&
-      [$inst getName] ni $buffered} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized && [$inst getName] ni $buffered} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
