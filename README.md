@@ -26,60 +26,43 @@ netlists, constraints and views byte for byte, the GDS and SPEF apart from their
 Release run). The git tag `release-1.0` marks the commit. To rebuild release 1.0, check the tag out in a clean
 clone and run `make signoff` there.
 
-**Release 1.1 is in progress and not signed off.** It redesigns the clock network from the record of the 1.0 tree
-(`runs/clock_tree.rst`): a macro gate in each lane at the root (RTL, commit aed016a), a tree with buffers sized for
-their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, and ECO rounds whose
-sessions time every edited net by its extraction or its estimate. The first whole run (development build, flow
-at ca57f55, ECO at 498e027) missed setup by 0.098 ns and the spread and late-macro targets. Its last ECO round
-now lifts the early part of the routed tree towards its latest sink (commit 251ea6c). That round, run alone on
-the first run's first-round layout with sign-off and the own checks after it (development build, not a clean
-checkout), ended **SIGNOFF FAIL** on setup alone (-0.008 ns, 2 of 16,887 endpoints at the slow corner,
-`u_lane1.u_search.u_walker.state[1]` to `u_lane1.u_win_a_even.u_macro/A_ADDR[7]`, functional and BIST modes). The
-column 1.1 below is that run. It meets the latest-macro target (0.106 ns), the delay-buffer and gate-slew targets
-and the spread at the typical corner (0.413 ns), but not the spread at the slow corner (0.679 ns against 0.5). Its
-workload power is 58.1 mW by sign-off and 58.9 mW by the own check (60 mW target), and idle 3.20 mW. Commit
-afa3a64 answers the causes that the run showed (`runs/clock_tree.rst`, section The routed tree lifted towards its
-latest sink): nets split by the ECO keep their extraction, and a last round repairs only what routing broke. Its
-round `eco2`, run alone on the same layout, brought lane 1's collar back within 4.07 ns, but five ungated
-registers behind a slew buffer came at 4.43 ns (spread 0.832 ns; 0.472 ns over every other sink), and its own
-extraction read setup -0.192 ns on `m_axis_tready` to `u_merger.blocks_out[14]` after the route step. The last
-round's repair of that layout crashed in OpenROAD's global router callbacks at its first move, with pin swaps,
-without them and with sizing alone, so no sign-off ran on it.
+**Release 1.1 is in progress and not signed off.** It redesigns the clock network from the record of the 1.0
+tree (`runs/clock_tree.rst`): a macro gate in each lane at the root (RTL, commit aed016a), a tree with buffers
+sized for their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, slow clock pins
+buffered in groups, and ECO rounds whose sessions time every edited net by its extraction or its estimate and
+lift the early part of the routed tree towards its latest sink.
 
-Commits b1491e4 to c4279c5 answer that run (`runs/clock_tree.rst`, sections The repair crash found and avoided,
-and Slow clock pins in groups). Slow clock pins are buffered in groups by place and, in the ECO, fed from a nearby
-clock net of their source where one exists; a net whose pins went to one buffer keeps its extraction; the lift
-sees the slew buffers and follows the latest sink; the last round runs a clock step of its own; the clock tree
-record counts the ECO's delay buffers by their round's prefix; and each round repairs the database that its
-pre-steps wrote, on which OpenROAD's repair has not crashed. Round `eco2`, run alone again on the same layout,
-left the sinks below the tree's repeaters within 3.644 to 4.145 ns on its routed layout (0.501 ns, read by the
-last round's extraction), with setup -0.115 ns and hold -0.013 ns there. The last round lifted 15 subtrees with
-16 delay buffers and repaired in every mode (commit c4279c5). On its final layout the clock tree record
-**meets every clock target**: spread 0.444 ns at the slow corner (0.314 ns typical), latest
-macro 0.152 ns after its fan-in, no delay buffer ahead of a gate, gate clock pin slew 35 ps at the typical corner.
-Sign-off of that layout passed setup at every corner and failed hold at the fast corner alone: -0.036 ns on 2 of
-16,887 endpoints, `u_lane1.u_collar.expect_issue` to `u_lane1.u_win_b_odd.u_macro/A_BIST_DIN[57]`, in every
-mode. The run ended `SIGNOFF FAIL hailsham_mf (not signed off): 28 passed; failed: slack, record` (record
-because `runs/signoff.csv` holds 1.0), with drc, lvs, routing, electrical and ir passing and power 58.07 mW.
-Scan shift (15,899 bits), the four-state run, utilization (51.69%), TopMetal2, the power ratios (idle 3.16 mW,
-9.0%) and IR drop (0.51% VDD, 0.52% VSS) passed; the BIST fault test and the stricter antenna deck had not ended
-when these records were written.
+The run from a clean clone of ff5bc77 with an empty build folder (`make signoff SIGNOFF_ARGS=--record`, three
+ECO rounds; stopped in its second round at the end of one working session and resumed on the same build folder
+in the next, where the build's hashes kept the flow and the first round) ended
+`SIGNOFF FAIL hailsham_mf (not signed off): 27 passed; failed: slack, electrical`. Setup missed by 0.008 ns on
+one endpoint (`m_axis_tready` to `u_merger.blocks_out[10]`, functional and BIST modes, slow corner), hold by
+0.002 ns on four BIST data inputs of `u_lane1.u_win_a_odd` (fast corner, every mode), and one
+sg13g2_o21ai_1 (`_68045_`, 378 um from its load) read 2.53 ns of slew against 2.507. Every other check passed,
+drc and lvs included, and so did every own check. Its final layout **meets every clock target** (spread
+0.427 ns at the slow corner and 0.286 ns typical, latest macro 0.134 ns after its fan-in, no delay buffer ahead
+of a gate, gate clock pin slew 32 ps typical) and **the power target** (58.05 mW by sign-off, clock group
+12.99 mW; 58.85 mW by the own check; idle 3.17 mW). The column 1.1 below is that run (`runs/clock_tree.rst`,
+section The run from a clean checkout at ff5bc77, and `runs/power_ir.rst`).
 
-The hold miss was read on its path (`runs/clock_tree.rst`, section Sign-off's hold against the rounds' own
-timing). The route step took 0.038 ns of fast-corner hold from what the round's sessions had read, and the rounds'
-extraction scaled resistance by the kit's ratios (0.83 at the fast corner) where sign-off scales only
-capacitance, which put the late macro clock of `u_lane1.u_win_b_odd` 0.026 ns early. Commit ff5bc77 gives the
-last round the 80 ps of hold margin of the rounds before it, and passes a layout through only at that margin.
-The last round of ff5bc77, run alone on the same eco2 layout (development build, not a clean checkout), passed
-every sign-off check but record (results below and in `runs/clock_tree.rst`), and its clock tree record meets
-every clock target (spread 0.444 ns at the slow corner, 0.315 ns typical, latest macro 0.150 ns). The 1.1
-column below is that run. Sign-off's scaling in the rounds' extraction (commit 7f59461) also passed sign-off's
-slack in a development run, but left 0.528 ns of spread by the clock tree record, which keeps the kit's maximum
-RC, so it was taken back out (commit 224a2df).
+All three misses came from the last round's route step, after which nothing timed the layout but sign-off.
+Commits fdbf5ec to aa39e66 answer them (`flow/eco_round.py`, `doc/plan.rst` section Clock tree, and
+`doc/design_review.rst` rows N1 to N9):
 
-A run from a clean checkout at ff5bc77 (`make signoff SIGNOFF_ARGS=--record`) ran the flow to the GDS and the
-first ECO round, and was stopped in the second round, since the whole run needs about five and a half hours and
-did not fit beside the development runs. So release 1.1 is not declared yet.
+- The former last round is now `eco3`. It times and repairs on sign-off's corner scaling (capacitance alone),
+  with its clock step on the kit's, and runs the loads step, which now puts an sg13g2_buf_8 beside a logic cell
+  that is already the strongest of its kind.
+- Two check-and-fix rounds, `eco4` and `eco`, time the routed layout of the round before on sign-off's scaling,
+  with the SDC read again once the parasitics are in, so that the port budgets count from sign-off's reference
+  pin. They pass a layout through at 5 ps of setup and 20 ps of hold with nothing to size, and otherwise repair
+  with 30 ps and 50 ps of margin and route again. On the failing final layout such a session read setup
+  -0.0055 ns and hold -0.0024 ns where sign-off read -0.0077 and -0.0024 ns; before, the round's sessions had
+  read +0.018 ns of setup there, since the SDC was read before the parasitics.
+
+The check-and-fix round was run once on that run's failing final layout, as a development build with a loads
+step that still let the buffered driver move: sign-off's timing checks then passed (setup +0.039 ns, hold
++0.073 ns, electrical clean), and its parasitics check found the driver's three input nets open, which commit
+aa39e66 mends by holding the driver in place.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -93,29 +76,29 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
 - at 483b462, from a clean checkout: the release run above.
 
-| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, last ECO round of ff5bc77 alone on an eco2 layout (development build) |
+| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, run from a clean checkout at ff5bc77 (SIGNOFF FAIL) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass (bench, gatesim) | pass (bench, gatesim) |
 | coverage | 90% lines and branches | 99.43% lines, 98.70% branches | 99.43% lines, 98.70% branches |
-| mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass (90% over all, 90% in control logic) |
-| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,490 placed (0.983 mm2) |
+| mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 |
+| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,454 placed (0.983 mm2) |
 | RTL against the routed netlist (rtl, equiv) | proved | pass | pass |
-| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | +0.037 ns (func), +0.038 ns (BIST) |
-| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.044 ns, every mode |
-| hold, typical corner | no negative slack | +0.115 ns | +0.113 ns |
-| slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | pass |
+| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | **missed**: -0.008 ns (func), -0.007 ns (BIST), one endpoint |
+| hold, fast corner | no negative slack | +0.036 ns, every mode | **missed**: -0.002 ns, four endpoints, every mode |
+| hold, typical corner | no negative slack | +0.115 ns | +0.058 ns |
+| slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | **missed**: one pin pair at 2.53 ns against 2.507 (slow corner) |
 | buffer at each switching port | every port | pass | pass |
 | routing, LVS, parasitics | clean | pass | pass |
-| clock pin slew, typical | 150 ps | pass (102 ps) | pass (99 ps) |
-| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.194 ns) |
-| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | 0.444 ns (0.315 ns at the typical corner) |
-| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.150 ns |
+| clock pin slew, typical | 150 ps | pass (102 ps) | pass (95 ps) |
+| port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.162 ns func, slow corner) |
+| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | 0.427 ns (0.286 ns at the typical corner) |
+| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.134 ns |
 | delay buffers ahead of a gate | none | 85 | none |
-| gate clock pin slew, typical | 150 ps | 243 ps | 35 ps |
-| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.75 mV) |
-| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.51% VDD (6.09 mV), 0.52% VSS (6.18 mV) |
-| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 58.1 mW by sign-off (13.0 mW clock, 23.1 mW macros); 58.9 mW by the own check |
+| gate clock pin slew, typical | 150 ps | 243 ps | 32 ps |
+| IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.84 mV) |
+| IR drop at 1.25 times sustained power, six taps per rail (own check) | 2% | 0.65% VDD (7.82 mV), 0.69% VSS (8.24 mV) | 0.52% VDD (6.21 mV), 0.52% VSS (6.29 mV) |
+| power at sustained two-lane load | 60 mW (plan: about 45 mW) | 72.5 mW by sign-off (23.1 mW macros); 73.3 mW by the own check | 58.05 mW by sign-off (12.99 mW clock, 23.11 mW macros); 58.85 mW by the own check |
 | idle and one-lane power (own check) | 15% and 60% | 9.3% and 53.3% (idle 4.60 mW) | 9.0% and 52.9% (idle 3.17 mW) |
 | antenna, flow's checker and sign-off | clean | clean | clean |
 | antenna, stricter deck (own check) | ratio 220 at most | pass, no gate over 200 | pass, no gate over 200 |
@@ -123,56 +106,46 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 | BIST fail path, top level (own check) | fail and done on a stuck bit | pass, 8 cases on the RTL and the netlist | pass, 8 cases on the RTL and the netlist |
 | scan shift, eight chains (own check) | no bit lost | pass, 15,900 bits | pass, 15,899 bits |
 | no unknown control output after reset (own check) | none | pass | pass |
-| utilization (own check) | 53% | 52.65% | 51.71% (sign-off's figure) |
+| utilization (own check) | 53% | 52.65% | 51.70% |
 | nothing on TopMetal2 (own check) | none | none | none |
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
 
 Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
-`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the last ECO round at ff5bc77, run alone on the
-eco2 layout of commit 04626be (development build; the flow and first round from the first whole run of the new
-clock tree), with sign-off (`SIGNOFF FAIL hailsham_mf (not signed off): 29 passed; failed: record`, record against
-1.0's figures) and the own checks at ff5bc77 (`runs/clock_tree.rst`, section The last round with 80 ps of hold
-margin); the clock rows are the clock tree record of its final layout. Rows that name no new figure passed in that
-run as well. The BIST fault test (8 cases) and the stricter antenna deck (no gate over 200) passed in that run too.
+`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the run from a clean checkout at ff5bc77 (sign-off
+report and own checks of that run; `runs/clock_tree.rst`, section The run from a clean checkout at ff5bc77); the
+clock rows are the clock tree record of its final layout. Its record check was not applicable, since
+`--record` writes the figures instead of comparing them, and its figures were not committed to
+`runs/signoff.csv`, which still holds release 1.0's.
 
 ## Open items
 
 Release 1.1 is open on these items (see Status):
 
-- Timing after the last route step. The last round of ff5bc77 met setup and hold at sign-off in a development
-  run, with 80 ps of hold margin against a gap of 64 ps between its own reading and sign-off's on the c4279c5
-  layout (0.038 ns from its route step, 0.026 ns from the kit's resistance scaling). The margin covers what was
-  seen once; a run from a clean checkout has still to show it.
-- Clock spread at the slow corner: 0.679 ns against 0.5 at 251ea6c, and 0.832 ns on the eco2 layout at afa3a64
-  (five registers behind a slew buffer). On the eco2 layout at 04626be the sinks below the tree's repeaters lay
-  within 0.501 ns by the last round's extraction, and the last round lifted them to 0.448 ns on its session's
-  estimates. Its routed layout met the target (0.444 ns at the slow corner by the clock tree record, commits
-  c4279c5 and ff5bc77, development builds); a run from a clean checkout has still to show it.
-- The lift raises the mean arrival that the port budgets count from (3.45 ns on the first round's layout and
-  3.84 ns on the eco2 layout at 04626be, at the slow corner), so input paths into registers that it leaves near
-  its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with logic.
-- The rounds' timing sessions, with all three corners loaded, count the port budgets from another reference pin
-  than sign-off's one-corner runs: on `m_axis_tready` at the slow corner 0.083 ns later, so the rounds read setup
-  -0.047 ns where sign-off read +0.036 ns, and repair input paths that sign-off passes. Their extraction scales
-  resistance by the kit's ratios where sign-off scales only capacitance. Repairs on sign-off's scaling with the
-  clock step on the kit's were tried once in a development run (setup +0.045 ns, hold +0.044 ns, spread
-  0.444 ns by sign-off's timing checks and the clock tree record), and are not in the flow.
-- OpenROAD's `repair_timing` crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`) on the eco2 layout at
-  afa3a64 read straight from `6_final.odb`, with the router's callbacks on and no nets loaded; what turns them on
-  was not found. Starting the router's incremental mode around the repairs avoided the crash but stopped the
-  next repair with GRT-0703. The rounds now repair the database that their pre-steps wrote, on which no crash
-  has been seen; a round without pre-steps would be exposed again.
-- Power: 58.1 mW by sign-off and 58.9 mW by the own check meet 60 mW with little margin; the lift added 0.4 mW.
-  The tree still holds 345 sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
-- No run of 1.1 has been made from a clean checkout to its end, and `runs/signoff.csv` still holds release 1.0's
-  figures, so sign-off's record check fails against it. The run at ff5bc77 was stopped in its second round. The
-  release run of 1.1 (about five and a half hours on eight threads, then `--release`) is still to come.
-- The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650
-  (six lines a session in the last round).
-- The lift takes setup from paths launched in lifted subtrees (the functional step read -0.212 ns before its
-  repairs at 251ea6c), which the round's repairs then win back with logic. A lift bounded by each subtree's
-  launch slack was tried in a session and needed 714 delay buffers where the plain lift needed 206, so it is not
-  used.
+- No run from a clean checkout has passed sign-off. The run at ff5bc77 failed slack and electrical after its
+  last route step. The check-and-fix rounds and the loads buffer of fdbf5ec to aa39e66 have run only in
+  development builds on that run's layouts (see Status), and a run from a clean checkout of them (about six
+  hours on eight threads, then `--release`) is still to come, as are `runs/signoff.csv` for 1.1 and the tag
+  `release-1.1`.
+- The last check-and-fix round may itself repair and route again, and only sign-off then times its route step
+  (`doc/design_review.rst`, row N1).
+- The third round reads the SDC once, ahead of the parasitics, as the first two do, so its sessions can take
+  another reference pin for the port budgets than sign-off (0.026 ns on `m_axis_tready` at ff5bc77). Only the
+  check rounds read it again; the first three keep the order of the run on which the rounds after them were
+  tried.
+- The first two rounds still time on the kit's scaling, and leave a logic cell that cannot be sized to
+  `repair_design`, which left `_68045_` over its slew limit through both of them at ff5bc77.
+- The lift raises the mean arrival that the port budgets count from, so input paths into registers that it
+  leaves near its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with
+  logic.
+- OpenROAD's `repair_timing` crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`) on a layout read straight
+  from `6_final.odb` with the router's callbacks on; the rounds repair the database that their pre-steps
+  wrote, on which no crash has been seen, and every round now has a pre-step.
+- Power: 58.05 mW by sign-off and 58.85 mW by the own check meet 60 mW with little margin. The tree still holds
+  sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
+- The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650.
+- The lift takes setup from paths launched in lifted subtrees, which the rounds' repairs win back with logic. A
+  lift bounded by each subtree's launch slack needed 714 delay buffers where the plain lift needed 206 in a
+  session, so it is not used.
 
 These weaknesses stand in release 1.0; none of them fails a sign-off check or an own check.
 
@@ -205,10 +178,11 @@ through placement with its checks (unconstrained endpoints, constraints that mat
 unconnected supplies, the floorplan and scan targets), and `signoff run --early` on the placed database. Outputs go to
 `build/`. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds the layout from a clean checkout to the GDS (about 80 minutes on eight threads), runs the
-ECO rounds on it (`make eco1`, `make eco2`, `make eco`; `flow/eco_round.py` lists the rounds and their settings,
-and writes the time of each stage to `eco_times.txt` in each round's results folder; the last round passes the
-layout through unchanged when its own timing finds nothing negative and its clock step changes nothing), runs
+`make signoff` builds the layout from a clean checkout to the GDS (about 65 minutes on eight threads alone), runs
+the five ECO rounds on it (`make eco1` to `make eco4`, then `make eco`, each about an hour when it repairs;
+`flow/eco_round.py` lists the rounds and their settings, and writes the time of each stage to `eco_times.txt` in
+each round's results folder; the rounds after the second pass the layout through unchanged, in about ten minutes,
+when their own timing meets their pass-through levels and their steps before the repairs change nothing), runs
 `signoff run signoff/hailsham_mf.toml` on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, the clock tree record with the tree's
 targets at the slow and typical corners, utilization, TopMetal2, scan shift, the four-state run, power of the
