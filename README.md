@@ -59,10 +59,13 @@ Commits fdbf5ec to aa39e66 answer them (`flow/eco_round.py`, `doc/plan.rst` sect
   -0.0055 ns and hold -0.0024 ns where sign-off read -0.0077 and -0.0024 ns; before, the round's sessions had
   read +0.018 ns of setup there, since the SDC was read before the parasitics.
 
-The check-and-fix round was run once on that run's failing final layout, as a development build with a loads
-step that still let the buffered driver move: sign-off's timing checks then passed (setup +0.039 ns, hold
-+0.073 ns, electrical clean), and its parasitics check found the driver's three input nets open, which commit
-aa39e66 mends by holding the driver in place.
+The check-and-fix rounds of aa39e66, run alone on that run's failing final layout (development build), mended
+it: `eco4` buffered `_68045_`, repaired and routed 21 nets, and `eco` passed its layout through, with sessions
+reading setup +0.027 ns and hold +0.073 ns where sign-off's timing, electrical, parasitics and routing checks
+then read +0.0245 and +0.0727 ns and passed (`runs/clock_tree.rst`, section Check-and-fix rounds). The rest of
+sign-off and the own checks were not run on it. In a development chain from the same run's eco2 layout,
+`eco4`'s functional step crashed in OpenROAD at a pin swap (signal 11 in `GlobalRouter::addDirtyNet`), so the
+check rounds repair setup without pin swaps from commit 65d93c3 on.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
