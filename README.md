@@ -140,9 +140,10 @@ Release 1.1 is open on these items (see Status):
 - The lift raises the mean arrival that the port budgets count from, so input paths into registers that it
   leaves near its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with
   logic.
-- OpenROAD's `repair_timing` crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`) on a layout read straight
-  from `6_final.odb` with the router's callbacks on; the rounds repair the database that their pre-steps
-  wrote, on which no crash has been seen, and every round now has a pre-step.
+- OpenROAD's `repair_timing` crashes at times (signal 11 in `grt::GlobalRouter::addDirtyNet`, reached from
+  `dbITerm::disconnect`): first on a layout read straight from `6_final.odb`, and once, in a development chain,
+  at a pin swap on the database that a pre-step had written. What turns the router's callbacks on was not
+  found. The rounds repair their pre-steps' databases, and the check rounds swap no pins; a crash stops the run.
 - Power: 58.05 mW by sign-off and 58.85 mW by the own check meet 60 mW with little margin. The tree still holds
   sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650.
