@@ -67,16 +67,14 @@ ROUNDS = [
     # A layout with setup at 5 ps or more, hold at 20 ps or more and nothing to size passes through, at the
     # cost of the extraction, the timing and the loads step (about ten minutes). Else the round repairs the
     # endpoints under 30 ps of setup and 50 ps of hold, fewer than the round before touched, and routes again;
-    # the second of them checks the first one's route step in turn. Their setup repairs swap no pins: on the
-    # eco3 layout of a development run, eco4's functional step crashed at a pin swap (signal 11 in
-    # GlobalRouter::addDirtyNet from SwapPinsMove::swapPins) on the database that its loads step wrote. A round with a clock step is not repeated
+    # the second of them checks the first one's route step in turn. A round with a clock step is not repeated
     # here: the clock step would lift again on a layout that the round before has already lifted.
     {"name": "eco4", "hold_margin": "0.05", "rc_scaling": "signoff",
-     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1", "HMF_ECO_SETUP_ARGS": "-skip_pin_swap"},
+     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1"},
      "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
      "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
     {"name": "eco", "hold_margin": "0.05", "rc_scaling": "signoff",
-     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1", "HMF_ECO_SETUP_ARGS": "-skip_pin_swap"},
+     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1"},
      "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
      "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
 ]

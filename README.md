@@ -64,8 +64,8 @@ it: `eco4` buffered `_68045_`, repaired and routed 21 nets, and `eco` passed its
 reading setup +0.027 ns and hold +0.073 ns where sign-off's timing, electrical, parasitics and routing checks
 then read +0.0245 and +0.0727 ns and passed (`runs/clock_tree.rst`, section Check-and-fix rounds). The rest of
 sign-off and the own checks were not run on it. In a development chain from the same run's eco2 layout,
-`eco4`'s functional step crashed in OpenROAD at a pin swap (signal 11 in `GlobalRouter::addDirtyNet`), so the
-check rounds repair setup without pin swaps from commit 65d93c3 on.
+`eco4`'s functional step crashed in OpenROAD at its first setup move (signal 11 in the global router's code,
+at a pin swap, and with pin swaps left out at a rebuffer), so that chain has not run to its end.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -142,8 +142,10 @@ Release 1.1 is open on these items (see Status):
   logic.
 - OpenROAD's `repair_timing` crashes at times (signal 11 in `grt::GlobalRouter::addDirtyNet`, reached from
   `dbITerm::disconnect`): first on a layout read straight from `6_final.odb`, and once, in a development chain,
-  at a pin swap on the database that a pre-step had written. What turns the router's callbacks on was not
-  found. The rounds repair their pre-steps' databases, and the check rounds swap no pins; a crash stops the run.
+  at the first setup move (a pin swap, and with pin swaps left out a rebuffer) on the database that a pre-step
+  had written, so the resizer takes the nets for globally routed in a session that has routed none. What turns
+  that on was not found. A crash stops the run, and a run from a clean checkout is exposed to it until it is
+  mended.
 - Power: 58.05 mW by sign-off and 58.85 mW by the own check meet 60 mW with little margin. The tree still holds
   sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650.
