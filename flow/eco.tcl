@@ -37,12 +37,27 @@ proc hmf_eco_report {stage} {
   puts [format "ECO %s %s: setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $::step $stage $setup $hold $tns]
 }
 
-# OpenROAD's global router can have its database callbacks on with no nets loaded. On the eco2 layout at
-# commit afa3a64, read straight from 6_final.odb, repair_timing crashed at its first move (signal 11 in
-# GlobalRouter::addDirtyNet, reached from dbITerm::disconnect). Started around the repairs, the router's
-# incremental mode avoided that crash, but on the next round's clock step database it stopped the repair with
-# GRT-0703, and without it that database repaired cleanly. Every round's repairs now read the database that
-# its pre-steps wrote, on which no crash has been seen, and the mode stays off.
+# REPAIRS ON THE EXTRACTION
+# repair_timing takes the parasitics for detailed routing when every net has a wire (design_is_routed), and
+# its moves then ask the global router, which has loaded no nets in this session. That is why repair_timing
+# crashed at its first move on a 6_final.odb read straight into the repairs (eco2 layout at commit afa3a64),
+# and on the eco3 layout of the run at commit aa39e66, where the loads step had added no net (signal 11 in
+# GlobalRouter::addDirtyNet at a pin swap, and in GlobalRouter::getPinGridPositions at a rebuffer). The
+# router's incremental mode around the repairs loads its nets, but it stopped a repair with GRT-0703 on a
+# clock step database. The check answers no during the repairs instead, so the resizer keeps the extraction
+# as read and estimates the nets that its moves change from placement, as in every repair that has run after
+# a pre-step left a net without a wire.
+proc hmf_eco_repair_timing {args} {
+  rename ::design_is_routed ::hmf_eco_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  catch {repair_timing {*}$args} result options
+  rename ::design_is_routed {}
+  rename ::hmf_eco_design_is_routed ::design_is_routed
+  return -options $options $result
+}
+
 proc hmf_eco_save {} {
   detailed_placement
   check_placement -verbose
@@ -68,8 +83,8 @@ switch $step {
     # FUNCTIONAL SETUP AND HOLD
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
-    repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
+    hmf_eco_repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
+    hmf_eco_repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }
@@ -80,8 +95,8 @@ switch $step {
     # Only what fails in this mode is repaired; every mode is timed again after the step.
     hmf_eco_mode constraints/$step.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) {*}$setup_args -verbose
-    repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
+    hmf_eco_repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) {*}$setup_args -verbose
+    hmf_eco_repair_timing -hold -hold_margin $::env(HMF_ECO_HOLD_MARGIN) -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }
@@ -93,7 +108,7 @@ switch $step {
     # s_axis_tlast where the three-corner sessions read +0.07 ns. The step runs with the slow corner only.
     hmf_eco_mode constraints/func.sdc
     hmf_eco_report before
-    repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
+    hmf_eco_repair_timing -setup -setup_margin $::env(HMF_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args -verbose
     hmf_eco_report repaired
     hmf_eco_save
   }

@@ -63,21 +63,18 @@ ROUNDS = [
     # Their sessions read the SDC again once the parasitics are in (HMF_ECO_SDC_AGAIN), so that the port
     # budgets count from the reference pin that sign-off takes; the third round reads it once, as in the run on
     # which these rounds were tried. On the final layout at ff5bc77 a session so set read setup -0.0055 ns and
-    # hold -0.0024 ns, and sign-off -0.0077 and -0.0024 ns. They also set the resizer to placement parasitics
-    # once the extraction is read (HMF_ECO_PARASITICS_SOURCE), since on routed ones repair_timing crashed at
-    # its first move on the eco3 layout of the run at commit aa39e66. The first three rounds, which repaired
-    # without a crash on their layouts, keep the setting of the run on which these rounds were tried.
+    # hold -0.0024 ns, and sign-off -0.0077 and -0.0024 ns.
     # A layout with setup at 5 ps or more, hold at 20 ps or more and nothing to size passes through, at the
     # cost of the extraction, the timing and the loads step (about ten minutes). Else the round repairs the
     # endpoints under 30 ps of setup and 50 ps of hold, fewer than the round before touched, and routes again;
     # the second of them checks the first one's route step in turn. A round with a clock step is not repeated
     # here: the clock step would lift again on a layout that the round before has already lifted.
     {"name": "eco4", "hold_margin": "0.05", "rc_scaling": "signoff",
-     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1", "HMF_ECO_PARASITICS_SOURCE": "placement"},
+     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1"},
      "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
      "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
     {"name": "eco", "hold_margin": "0.05", "rc_scaling": "signoff",
-     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1", "HMF_ECO_PARASITICS_SOURCE": "placement"},
+     "settings": {"HMF_ECO_SETUP_MARGIN": "0.03", "HMF_ECO_SDC_AGAIN": "1"},
      "pre_steps": ["loads"], "pre_step_settings": {"loads": {"HMF_LOADS_BUFFER": "sg13g2_buf_8"}},
      "only_on_failure": True, "pass_setup": "0.005", "pass_hold": "0.02"},
 ]
@@ -93,7 +90,6 @@ COMMON_SETTINGS = {
     "HMF_ECO_CAP_MARGIN": "15",
     "HMF_ECO_SETUP_ARGS": "",
     "HMF_ECO_SDC_AGAIN": "0",
-    "HMF_ECO_PARASITICS_SOURCE": "routing",
 }
 # Diodes beside each SRAM input whose net the flow's checker reads over a cumulative ratio of 120 (the limit of
 # 200 less up to 81 of the macro's own Metal2 that the checker leaves out), and on nets without a wire whose

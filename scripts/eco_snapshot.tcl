@@ -458,19 +458,4 @@ proc hmf_eco_parasitics {label} {
   sta::delays_invalid
   file delete $work
   puts "ECO parasitics $label: $count nets with placement estimates"
-
-  # read_spef leaves the resizer on routed parasitics, and with those its rebuffer and pin swap moves ask the
-  # global router, which holds no routes in this session. On the eco3 layout of the run at commit aa39e66,
-  # repair_timing crashed at its first move (signal 11 in GlobalRouter::getPinGridPositions, and with pin swaps
-  # in GlobalRouter::addDirtyNet). With HMF_ECO_PARASITICS_SOURCE = placement the resizer takes the extraction as
-  # it stands and estimates only the nets that its moves change.
-  switch $::env(HMF_ECO_PARASITICS_SOURCE) {
-    routing {}
-    placement {
-      est::set_parasitics_src placement
-    }
-    default {
-      error "ECO: HMF_ECO_PARASITICS_SOURCE is '$::env(HMF_ECO_PARASITICS_SOURCE)', expected routing or placement"
-    }
-  }
 }
