@@ -279,14 +279,21 @@ class Round:
             raise RoundError(f"{stem} wrote no {stem}.odb")
 
     # TIMING OF EVERY MODE
-    def time_modes(self, step):
+    # The three sessions only read the step's database, so they run beside the next step, and its repairs do
+    # not wait for them. A whole run so takes about a quarter of an hour less a round.
+    def start_timing(self, step):
         processes = []
         for mode in MODES:
             stem = f"6_0_timing_{step}_{mode}"
             command = self.session("scripts/eco_timing.tcl", stem, self.options.timing_threads, HMF_ECO_STEP=step,
                                    HMF_MODE=mode, HMF_DB=self.results / f"6_0_eco_{step}.odb")
             processes.append((stem, subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)))
+        return step, time.monotonic(), processes
+
+    def finish_timing(self, pending):
+        step, began, processes = pending
         codes = [(stem, process.wait()) for stem, process in processes]
+        self.times.append((f"timing after {step}", time.monotonic() - began))
         for stem, code in codes:
             if code != 0:
                 raise RoundError(f"{stem} failed (exit {code}), see {self.logs / stem}.log")
@@ -424,9 +431,20 @@ class Round:
                 return expected
             print(f"ECO {self.name}: {changes} changes by the steps before the repairs, worst setup {worst['setup']:.3f} ns, hold "
                   f"{worst['hold']:.3f} ns; repairing", flush=True)
-        for step in STEPS:
-            self.stage(f"step {step}", lambda: self.repair(step, source))
-            self.stage(f"timing after {step}", lambda: self.time_modes(step))
+        pending = None
+        try:
+            for step in STEPS:
+                self.stage(f"step {step}", lambda: self.repair(step, source))
+                if pending:
+                    self.finish_timing(pending)
+                pending = self.start_timing(step)
+            self.finish_timing(pending)
+            pending = None
+        finally:
+            if pending:
+                for _, process in pending[2]:
+                    process.kill()
+                    process.wait()
         self.stage("route", lambda: self.route(source))
         self.stage("final report and GDS", self.report_and_gds)
 
