@@ -93,8 +93,8 @@ finish: route
 # ECO
 # Rounds of repair on the routed database, each in a variant of its own. flow/eco_round.py lists the rounds and
 # their settings, and runs a round: the starting layout extracted at each corner, the steps before the repairs,
-# the repair steps of flow/eco.tcl (func, bist, shift, setup), each followed by the timing of every mode at every
-# corner, then route and the flow's final report and GDS. The rounds after the second (eco3, eco4 and the last,
+# the repair steps of flow/eco.tcl (func, bist, shift, setup), each timed in every mode at every corner beside
+# the step after it, then route and the flow's final report and GDS. The rounds after the second (eco3, eco4 and the last,
 # eco) first time the layout of the round before on their own extraction and pass it through unchanged when it
 # meets their pass-through levels and their steps before the repairs change nothing. A round is redone when the
 # flow's inputs, the round before it, the ECO scripts or its own settings change, and each target brings the

@@ -42,8 +42,9 @@ sg13g2_o21ai_1 (`_68045_`, 378 um from its load) read 2.53 ns of slew against 2.
 drc and lvs included, and so did every own check. Its final layout **meets every clock target** (spread
 0.427 ns at the slow corner and 0.286 ns typical, latest macro 0.134 ns after its fan-in, no delay buffer ahead
 of a gate, gate clock pin slew 32 ps typical) and **the power target** (58.05 mW by sign-off, clock group
-12.99 mW; 58.85 mW by the own check; idle 3.17 mW). The column 1.1 below is that run (`runs/clock_tree.rst`,
-section The run from a clean checkout at ff5bc77, and `runs/power_ir.rst`).
+12.99 mW; 58.85 mW by the own check; idle 3.17 mW) (`runs/clock_tree.rst`, section The run from a clean
+checkout at ff5bc77, and `runs/power_ir.rst`). The column 1.1 below is the development chain described
+further down, which passed.
 
 All three misses came from the last round's route step, after which nothing timed the layout but sign-off.
 Commits fdbf5ec to aa39e66 answer them (`flow/eco_round.py`, `doc/plan.rst` section Clock tree, and
@@ -63,9 +64,18 @@ The check-and-fix rounds of aa39e66, run alone on that run's failing final layou
 it: `eco4` buffered `_68045_`, repaired and routed 21 nets, and `eco` passed its layout through, with sessions
 reading setup +0.027 ns and hold +0.073 ns where sign-off's timing, electrical, parasitics and routing checks
 then read +0.0245 and +0.0727 ns and passed (`runs/clock_tree.rst`, section Check-and-fix rounds). The rest of
-sign-off and the own checks were not run on it. In a development chain from the same run's eco2 layout,
-`eco4`'s functional step crashed in OpenROAD at its first setup move (signal 11 in the global router's code,
-at a pin swap, and with pin swaps left out at a rebuffer), so that chain has not run to its end.
+sign-off and the own checks were not run on it.
+
+In a development chain from the same run's eco2 layout, `eco4`'s functional step crashed in OpenROAD at its
+first setup move (signal 11 in the global router's code, at a pin swap, and with pin swaps left out at a
+rebuffer). The cause is in `repair_timing` itself: when every net has a wire (`design_is_routed`), it switches
+the resizer to routed parasitics, and its moves then ask a global router that has loaded no nets. Commit
+7dad4f2 has `design_is_routed` answer no while the ECO repairs run, so the resizer keeps the extraction and
+estimates the nets that its moves change (`runs/clock_tree.rst`, section The repair crash found). With it,
+`eco4` and `eco` ran that chain to a final layout (development build: flow and first two rounds of the clean
+run at ff5bc77, `eco3` at aa39e66), and sign-off on it passed every check but record, which compares with
+release 1.0's figures (29 passed, drc and lvs included; setup +0.0197 ns, hold +0.0763 ns, 58.05 mW), and every
+own check passed (`runs/clock_tree.rst`, section The chain from the eco2 layout to a final layout).
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -79,24 +89,24 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
 - at 483b462, from a clean checkout: the release run above.
 
-| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, run from a clean checkout at ff5bc77 (SIGNOFF FAIL) |
+| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, development chain ending at 7dad4f2 (not a clean run) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass (bench, gatesim) | pass (bench, gatesim) |
 | coverage | 90% lines and branches | 99.43% lines, 98.70% branches | 99.43% lines, 98.70% branches |
 | mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 |
-| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,454 placed (0.983 mm2) |
+| size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,467 placed (0.983 mm2) |
 | RTL against the routed netlist (rtl, equiv) | proved | pass | pass |
-| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | **missed**: -0.008 ns (func), -0.007 ns (BIST), one endpoint |
-| hold, fast corner | no negative slack | +0.036 ns, every mode | **missed**: -0.002 ns, four endpoints, every mode |
-| hold, typical corner | no negative slack | +0.115 ns | +0.058 ns |
-| slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | **missed**: one pin pair at 2.53 ns against 2.507 (slow corner) |
+| setup, slow corner | no negative slack | +0.063 ns (func and BIST) | +0.020 ns (func and BIST) |
+| hold, fast corner | no negative slack | +0.036 ns, every mode | +0.076 ns, every mode |
+| hold, typical corner | no negative slack | +0.115 ns | +0.140 ns |
+| slew and load | Liberty and SDC limits | pass (worst 0.547 ns against 0.595 at an SRAM input, slow corner) | pass (worst 0.541 ns against 0.595 at an SRAM input, slow corner) |
 | buffer at each switching port | every port | pass | pass |
 | routing, LVS, parasitics | clean | pass | pass |
 | clock pin slew, typical | 150 ps | pass (102 ps) | pass (95 ps) |
 | port skew | 0.5 ns (func, BIST), 1.2 ns (shift) | pass (0.445 ns func, slow corner) | pass (0.162 ns func, slow corner) |
-| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | 0.427 ns (0.286 ns at the typical corner) |
-| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.134 ns |
+| clock spread, func, slow corner (clock tree record) | 0.5 ns | 1.306 ns | 0.428 ns (0.287 ns at the typical corner) |
+| latest macro against its launch registers, slow | 0.25 ns | 0.718 ns | 0.136 ns |
 | delay buffers ahead of a gate | none | 85 | none |
 | gate clock pin slew, typical | 150 ps | 243 ps | 32 ps |
 | IR drop at sustained power (sign-off) | 1.6% | 0.53% (6.4 mV) | 0.40% (4.84 mV) |
@@ -114,21 +124,26 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
 
 Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
-`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the run from a clean checkout at ff5bc77 (sign-off
-report and own checks of that run; `runs/clock_tree.rst`, section The run from a clean checkout at ff5bc77); the
-clock rows are the clock tree record of its final layout. Its record check was not applicable, since
-`--record` writes the figures instead of comparing them, and its figures were not committed to
-`runs/signoff.csv`, which still holds release 1.0's.
+`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the development chain that ends with `eco4` and
+`eco` at 7dad4f2 (sign-off report and own checks of its final layout; `runs/clock_tree.rst`, section The chain
+from the eco2 layout to a final layout); the clock rows are the clock tree record of that layout. Its record
+check failed against release 1.0's figures, as it must until a run with `--record` writes those of 1.1, and its
+figures were not committed to `runs/signoff.csv`, which still holds release 1.0's. The run from a clean checkout
+at ff5bc77 gave the same power, IR, die and clock figures within 0.002 ns and missed setup (-0.008 ns), fast hold
+(-0.002 ns) and one slew (see Status).
 
 ## Open items
 
 Release 1.1 is open on these items (see Status):
 
 - No run from a clean checkout has passed sign-off. The run at ff5bc77 failed slack and electrical after its
-  last route step. The check-and-fix rounds and the loads buffer of fdbf5ec to aa39e66 have run only in
-  development builds on that run's layouts (see Status), and a run from a clean checkout of them (about six
-  hours on eight threads, then `--release`) is still to come, as are `runs/signoff.csv` for 1.1 and the tag
-  `release-1.1`.
+  last route step. The check-and-fix rounds, the loads buffer and the repair fix of fdbf5ec to 7dad4f2 have
+  run only in development builds on that run's layouts (see Status), and a run from a clean checkout of them
+  (about five hours on eight threads, then `--release`) is still to come, as are `runs/signoff.csv` for 1.1
+  and the tag `release-1.1`.
+- In the check round `eco4` of the development chain, each step's session read its repairs as met while the
+  timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
+  round's extraction of the routed layout (+0.022 ns) showed the result. The gap was not traced.
 - The last check-and-fix round may itself repair and route again, and only sign-off then times its route step
   (`doc/design_review.rst`, row N1).
 - The third round reads the SDC once, ahead of the parasitics, as the first two do, so its sessions can take
@@ -140,12 +155,6 @@ Release 1.1 is open on these items (see Status):
 - The lift raises the mean arrival that the port budgets count from, so input paths into registers that it
   leaves near its floor lose clock margin (`m_axis_tready` to the merger). The rounds' repairs win it back with
   logic.
-- OpenROAD's `repair_timing` crashes at times (signal 11 in `grt::GlobalRouter::addDirtyNet`, reached from
-  `dbITerm::disconnect`): first on a layout read straight from `6_final.odb`, and once, in a development chain,
-  at the first setup move (a pin swap, and with pin swaps left out a rebuffer) on the database that a pre-step
-  had written, so the resizer takes the nets for globally routed in a session that has routed none. What turns
-  that on was not found. A crash stops the run, and a run from a clean checkout is exposed to it until it is
-  mended.
 - Power: 58.05 mW by sign-off and 58.85 mW by the own check meet 60 mW with little margin. The tree still holds
   sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
 - The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650.
