@@ -279,8 +279,8 @@ class Round:
             raise RoundError(f"{stem} wrote no {stem}.odb")
 
     # TIMING OF EVERY MODE
-    # The three sessions only read the step's database, so they run beside the next step, and its repairs do
-    # not wait for them. A whole run so takes about a quarter of an hour less a round.
+    # The three sessions only read the step's database, so they run beside the next step (the last step's beside
+    # the route step), which does not wait for them. A repairing round so takes about a quarter of an hour less.
     def start_timing(self, step):
         processes = []
         for mode in MODES:
@@ -438,6 +438,7 @@ class Round:
                 if pending:
                     self.finish_timing(pending)
                 pending = self.start_timing(step)
+            self.stage("route", lambda: self.route(source))
             self.finish_timing(pending)
             pending = None
         finally:
@@ -445,7 +446,6 @@ class Round:
                 for _, process in pending[2]:
                     process.kill()
                     process.wait()
-        self.stage("route", lambda: self.route(source))
         self.stage("final report and GDS", self.report_and_gds)
 
         self.write_summary(began)
