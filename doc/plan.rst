@@ -964,8 +964,77 @@ about 10,240 commands, about 89 us at one command a cycle. After a BIST run the
 memories hold no valid data, so ``rst_n`` must be pulsed with ``mbist_mode`` low
 before functional use. The head fill runs after that reset.
 
-As built
---------
+As built, release 1.1
+---------------------
+
+This section describes release 1.1 as built by the development chain that ends with the check rounds at commit
+7dad4f2 (flow and first two ECO rounds of the run from a clean checkout at ff5bc77, third round at aa39e66), on
+whose final layout every sign-off check but record and every own check passed (*Clock tree structure* records,
+section The chain from the eco2 layout to a final layout). The release run from a clean checkout has still to
+confirm these figures. The RTL adds the macro gates of *Clocking* to release 1.0, and the floorplan and grid are
+unchanged. The core holds 62,467 standard cells (0.983 mm2), 51.70% of the core with the macros.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the 18 gates of *Clocking* and is built as *Clock tree* describes. Its clock tree record at the slow
+corner, functional mode:
+
+=====================  ==================================================  ===========================================
+figure                 release 1.0                                         release 1.1
+=====================  ==================================================  ===========================================
+clock gates            16                                                  18
+tree buffers           1,498, all sg13g2_buf_16                            1,474: sg13g2_buf_4 943, sg13g2_buf_8 186,
+                                                                           sg13g2_buf_16 345
+delay buffers          204: 194 of the tree builder (sg13g2_buf_16), 4     279: 135 behind the gates (flow), 140 from the
+                       of the flow and 6 of the ECO for BIST; 85 ahead     lift (ECO), 4 of the tree builder; none
+                       of a gate                                           ahead of a gate
+other clock buffers    (not counted apart)                                 50 beside slow pins and macros (sg13g2_buf_8)
+dummy clock loads      469                                                 none
+hold cells             1,630                                               1,476
+tie cells              7,491                                               7,492
+spread, every pin      1.31 ns over the core registers                     0.428 ns (3.593 to 4.021 ns after ``clk``)
+latest macro           0.72 ns after its launch registers                  0.136 ns
+gate clock pin slew    0.35 ns at the lane gates (243 ps typical)          49 ps (32 ps typical)
+=====================  ==================================================  ===========================================
+
+At the typical corner the spread is 0.287 ns. Every register clock pin's slew is within 136 ps at the slow corner
+and within 95 ps at the typical corner, where sign-off allows 150 ps.
+
+Power
+~~~~~
+
+From the bench's activity on the final netlist with extracted parasitics, typical corner, by the project's power
+script:
+
+=====================  ===============  ==========  =========
+run                    standard cells   macros      total
+=====================  ===============  ==========  =========
+two lanes, sustained   34.95 mW         23.90 mW    58.85 mW
+one lane               19.20 mW         11.94 mW    31.14 mW
+idle                   3.15 mW          0.01 mW     3.17 mW
+=====================  ===============  ==========  =========
+
+Idle draws 9.0% of the full-load standard-cell power and one lane 52.9% of the full-load total, against 15% and
+60%. Sign-off's figure for the sustained run is 58.05 mW against 72.5 mW in release 1.0, by group:
+
+=============  ===========  ===========
+group          release 1.0  release 1.1
+=============  ===========  ===========
+clock          27.1 mW      12.99 mW
+sequential     17.7 mW      17.52 mW
+combinational  4.5 mW       4.44 mW
+macro          23.1 mW      23.11 mW
+total          72.5 mW      58.05 mW
+=============  ===========  ===========
+
+The clock group halved because the tree no longer uses the largest buffer for every segment, carries no dummy
+loads and has no delay buffer ahead of a gate. The static drop at the sustained power is 0.40% (4.84 mV), and at
+1.25 times it 0.52% on each rail against 2%. The margin to 60 mW is small. The upper levels of each gate's tree
+still use sg13g2_buf_16, and no register beyond the unit gates is gated.
+
+As built, release 1.0
+---------------------
 
 This section describes release 1.0, built before the macro gates and the clock tree of *Clocking*. The figures
 in this section come from the final layout of the third pass: the flow at commit 1b7cdd5 and four ECO
