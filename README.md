@@ -143,7 +143,9 @@ Release 1.1 is open on these items (see Status):
   and the tag `release-1.1`.
 - In the check round `eco4` of the development chain, each step's session read its repairs as met while the
   timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
-  round's extraction of the routed layout (+0.022 ns) showed the result. The gap was not traced.
+  round's extraction of the routed layout (+0.022 ns) showed the result. About half of the gap is the resizer's
+  own estimate of the nets it changed against a fresh one, and half the legalisation of its new buffers (up to
+  14.4 um); a step does not repair again after either.
 - The last check-and-fix round may itself repair and route again, and only sign-off then times its route step
   (`doc/design_review.rst`, row N1).
 - The third round reads the SDC once, ahead of the parasitics, as the first two do, so its sessions can take
