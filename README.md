@@ -196,8 +196,8 @@ unconnected supplies, the floorplan and scan targets), and `signoff run --early`
 `build/`. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the layout from a clean checkout to the GDS (about 65 minutes on eight threads alone), runs
-the five ECO rounds on it (`make eco1` to `make eco4`, then `make eco`, each about an hour when it repairs;
-`flow/eco_round.py` lists the rounds and their settings, and writes the time of each stage to `eco_times.txt` in
+the five ECO rounds on it (`make eco1` to `make eco4`, then `make eco`, each 40 to 70 minutes when it repairs,
+up to half of it in the route step; `flow/eco_round.py` lists the rounds and their settings, and writes the time of each stage to `eco_times.txt` in
 each round's results folder; the rounds after the second pass the layout through unchanged, in about ten minutes,
 when their own timing meets their pass-through levels and their steps before the repairs change nothing), runs
 `signoff run signoff/hailsham_mf.toml` on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
