@@ -146,6 +146,9 @@ Release 1.1 is open on these items (see Status):
   round's extraction of the routed layout (+0.022 ns) showed the result. About half of the gap is the resizer's
   own estimate of the nets it changed against a fresh one, and half the legalisation of its new buffers (up to
   14.4 um); a step does not repair again after either.
+- The repair fix is a workaround of OpenROAD's own command: `hmf_eco_repair_timing` replaces the tool's
+  `design_is_routed` procedure while `repair_timing` runs. Another OpenROAD version may route the choice of
+  parasitics elsewhere, and the crash would come back at the first move.
 - The last check-and-fix round may itself repair and route again, and only sign-off then times its route step
   (`doc/design_review.rst`, row N1).
 - The third round reads the SDC once, ahead of the parasitics, as the first two do, so its sessions can take
