@@ -123,12 +123,15 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 | nothing on TopMetal2 (own check) | none | none | none |
 | die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
 
-Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv`, `runs/closure.rst`,
+Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv` at the tag
+`release-1.0`, `runs/closure.rst`,
 `runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the development chain that ends with `eco4` and
 `eco` at 7dad4f2 (sign-off report and own checks of its final layout; `runs/clock_tree.rst`, section The chain
 from the eco2 layout to a final layout); the clock rows are the clock tree record of that layout. Its record
-check failed against release 1.0's figures, as it must until a run with `--record` writes those of 1.1, and its
-figures were not committed to `runs/signoff.csv`, which still holds release 1.0's. The run from a clean checkout
+check failed against release 1.0's figures. A second whole sign-off of the same layout with `--record`
+(development build at 7dad4f2) ended `SIGNOFF PASS hailsham_mf: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` and wrote its figures to `runs/signoff.csv`, which the release run is to compare with
+and confirm. The run from a clean checkout
 at ff5bc77 gave the same power, IR, die and clock figures within 0.002 ns and missed setup (-0.008 ns), fast hold
 (-0.002 ns) and one slew (see Status).
 
@@ -139,8 +142,8 @@ Release 1.1 is open on these items (see Status):
 - No run from a clean checkout has passed sign-off. The run at ff5bc77 failed slack and electrical after its
   last route step. The check-and-fix rounds, the loads buffer and the repair fix of fdbf5ec to 7dad4f2 have
   run only in development builds on that run's layouts (see Status), and a run from a clean checkout of them
-  (about five hours on eight threads, then `--release`) is still to come, as are `runs/signoff.csv` for 1.1
-  and the tag `release-1.1`.
+  (about five hours on eight threads, then `--release`) is still to come, as is the tag `release-1.1`.
+  `runs/signoff.csv` holds the development chain's figures until that run confirms them.
 - In the check round `eco4` of the development chain, each step's session read its repairs as met while the
   timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
   round's extraction of the routed layout (+0.022 ns) showed the result. About half of the gap is the resizer's
