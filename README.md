@@ -75,7 +75,10 @@ estimates the nets that its moves change (`runs/clock_tree.rst`, section The rep
 `eco4` and `eco` ran that chain to a final layout (development build: flow and first two rounds of the clean
 run at ff5bc77, `eco3` at aa39e66), and sign-off on it passed every check but record, which compares with
 release 1.0's figures (29 passed, drc and lvs included; setup +0.0197 ns, hold +0.0763 ns, 58.05 mW), and every
-own check passed (`runs/clock_tree.rst`, section The chain from the eco2 layout to a final layout).
+own check passed (`runs/clock_tree.rst`, section The chain from the eco2 layout to a final layout). A run from
+a clean clone of f2f84a5 (`make eco3`) rebuilt that chain's flow layout and first three rounds byte for byte, and
+`eco4` of the current code rebuilt its fourth round, so a whole run from a clean checkout is expected to rebuild
+the layout that passed; that run has not been made.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
