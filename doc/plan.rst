@@ -967,11 +967,11 @@ before functional use. The head fill runs after that reset.
 As built, release 1.1
 ---------------------
 
-This section describes release 1.1 as built by the development chain that ends with the check rounds at commit
-7dad4f2 (flow and first two ECO rounds of the run from a clean checkout at ff5bc77, third round at aa39e66), on
-whose final layout every sign-off check but record and every own check passed (*Clock tree structure* records,
-section The chain from the eco2 layout to a final layout). The release run from a clean checkout has still to
-confirm these figures. The RTL adds the macro gates of *Clocking* to release 1.0, and the floorplan and grid are
+This section describes release 1.1 as built by its run from a clean checkout at commit 2a6ec86 (``make signoff``
+with an empty build folder: the flow and five ECO rounds), which ended SIGNOFF PASS with every own check passing
+(*Clock tree structure* records, section Release run of 1.1). That run rebuilt byte for byte the final layout of
+the development chain on which these figures were first read, and its sign-off figures equal those that chain
+recorded. The RTL adds the macro gates of *Clocking* to release 1.0, and the floorplan and grid are
 unchanged. The core holds 62,467 standard cells (0.983 mm2), 51.70% of the core with the macros.
 
 Clock tree

@@ -300,3 +300,38 @@ total          72.4               58.05
 =============  =================  ===========================
 
 Idle standard-cell power fell from 4.58 mW (release 1.0) to 3.15 mW.
+
+Release run of 1.1 (commit 2a6ec86)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run from a clean checkout at 2a6ec86 that released 1.1 (*Clock tree structure* records, section Release run of
+1.1) read, from the own checks on its final layout (``build/handoff/power/power.rpt``):
+
+::
+
+    run        window (ns)             std-cell mW  macro mW  total mW  nets with activity  macro mW, OpenSTA
+    idle       5783 to 25792                  3.15      0.01      3.17      63315 of 63315                0.01
+    one_lane   4604 to 863179                19.20     11.94     31.14      63315 of 63315                6.25
+    workload   213760 to 644256              34.95     23.90     58.85      63315 of 63315               23.11
+    idle std-cell power / full-load std-cell power: 9.0% (limit 15%) pass
+    one-lane total power / full-load total power: 52.9% (limit 60%) pass
+    IR drop of VDD at 1.25 times the workload power: 6.21 mV, 0.52% (limit 2.0%) at (1789.04, 1209.60) um on Metal1 pass
+    IR drop of VSS at 1.25 times the workload power: 6.29 mV, 0.52% (limit 2.0%) at (1746.33, 1205.82) um on Metal1 pass
+
+Sign-off's power check of the same run (its ``report.json``) gives 58.05 mW for the workload: clock 12.99 mW,
+sequential 17.52 mW, combinational 4.44 mW and macro 23.11 mW, as in the run at ff5bc77 above, against 72.5 mW in
+release 1.0. Its IR check read 0.403% (4.84 mV) on each rail at the workload power, against 1.6%. The figures
+equal those of the development chain whose final layout the run rebuilt byte for byte.
+
+===========================  =============  =============
+figure                       release 1.0    release 1.1
+===========================  =============  =============
+workload, sign-off           72.5 mW        58.05 mW
+clock group, sign-off        27.1 mW        12.99 mW
+workload, own check          73.32 mW       58.85 mW
+one lane, own check          39.10 mW       31.14 mW
+idle, own check              4.60 mW        3.17 mW
+idle standard cells          4.58 mW        3.15 mW
+IR drop, sign-off            0.53% 6.4 mV   0.40% 4.84 mV
+IR drop at 1.25 times        0.69% 8.24 mV  0.52% 6.29 mV
+===========================  =============  =============

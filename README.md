@@ -7,8 +7,8 @@ block per input block, in input order, on a second 64-bit AXI4-Stream. It is one
 
 <img src="runs/routed.png" alt="routed layout" width="480">
 
-The picture is the flow's own view of the routed layout of release 1.0 (flow commit 1b7cdd5, four ECO rounds),
-written by its final report in the release run at commit 483b462.
+The picture is the flow's own view of the routed layout of release 1.1 (the flow and five ECO rounds), written by
+the last round's final report in the release run at commit 2a6ec86.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the integration note is
 `doc/integration.rst`, and the design review is `doc/design_review.rst`. Run records are in `runs/`.
@@ -23,62 +23,37 @@ clean tree). `signoff run signoff/hailsham_mf.toml --release` on the same build 
 well (30 checks passed, record included). `signoff/pending` is empty. The run's figures equal those of the earlier
 whole run at 0247a40 that `runs/signoff.csv` held, and it rebuilt that run's layout: the final database, DEF,
 netlists, constraints and views byte for byte, the GDS and SPEF apart from their dates (`runs/closure.rst`, section
-Release run). The git tag `release-1.0` marks the commit. To rebuild release 1.0, check the tag out in a clean
-clone and run `make signoff` there.
+Release run). The git tag `release-1.0` marks the commit. To rebuild release 1.0, check out 483b462 (or the tag,
+where a copy of the repository keeps its tags) in a clean clone and run `make signoff` there.
 
-**Release 1.1 is in progress and not signed off.** It redesigns the clock network from the record of the 1.0
-tree (`runs/clock_tree.rst`): a macro gate in each lane at the root (RTL, commit aed016a), a tree with buffers
-sized for their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, slow clock pins
+**Release 1.1 is commit 2a6ec86.** It redesigns the clock network from the record of the 1.0 tree
+(`runs/clock_tree.rst`): a macro gate in each lane at the root (RTL, commit aed016a), a tree with buffers sized
+for their loads and no dummy loads, delay behind the gates only, balanced groups of sinks, slow clock pins
 buffered in groups, and ECO rounds whose sessions time every edited net by its extraction or its estimate and
-lift the early part of the routed tree towards its latest sink.
+lift the early part of the routed tree towards its latest sink. One `make signoff SIGNOFF_ARGS=--record` ran
+from a clean clone of that commit with an empty build folder (4 hours 39 minutes on eight threads: the flow, five ECO
+rounds, sign-off with the own checks beside it, and the hand-off views) and ended **SIGNOFF PASS** (29 checks
+passed; frozen, rebuilt, levels, faults and record not applicable), with every own check passing and the
+hand-off views, power and IR reports and activity files written to `build/handoff/` by that run (manifest:
+commit 2a6ec86b08dd, clean tree). `signoff run signoff/hailsham_mf.toml --release` on the same build folder ended
+**SIGNOFF PASS** as well (30 checks passed, record included). `signoff/pending` is empty. The run
+meets every clock target and the power target. Its `runs/signoff.csv` came out equal to the one committed
+before it, which a whole sign-off with `--record` had written on a development build of the same code, and its
+final layout equals that build's byte for byte (DEF and netlist of every round; `runs/clock_tree.rst`, section
+Release run of 1.1). The git tag `release-1.1` marks the commit. To rebuild release 1.1, check out 2a6ec86 (or
+the tag) in a clean clone and run `make signoff` there.
 
-The run from a clean clone of ff5bc77 with an empty build folder (`make signoff SIGNOFF_ARGS=--record`, three
-ECO rounds; stopped in its second round at the end of one working session and resumed on the same build folder
-in the next, where the build's hashes kept the flow and the first round) ended
-`SIGNOFF FAIL hailsham_mf (not signed off): 27 passed; failed: slack, electrical`. Setup missed by 0.008 ns on
-one endpoint (`m_axis_tready` to `u_merger.blocks_out[10]`, functional and BIST modes, slow corner), hold by
-0.002 ns on four BIST data inputs of `u_lane1.u_win_a_odd` (fast corner, every mode), and one
-sg13g2_o21ai_1 (`_68045_`, 378 um from its load) read 2.53 ns of slew against 2.507. Every other check passed,
-drc and lvs included, and so did every own check. Its final layout **meets every clock target** (spread
-0.427 ns at the slow corner and 0.286 ns typical, latest macro 0.134 ns after its fan-in, no delay buffer ahead
-of a gate, gate clock pin slew 32 ps typical) and **the power target** (58.05 mW by sign-off, clock group
-12.99 mW; 58.85 mW by the own check; idle 3.17 mW) (`runs/clock_tree.rst`, section The run from a clean
-checkout at ff5bc77, and `runs/power_ir.rst`). The column 1.1 below is the development chain described
-further down, which passed.
-
-All three misses came from the last round's route step, after which nothing timed the layout but sign-off.
-Commits fdbf5ec to aa39e66 answer them (`flow/eco_round.py`, `doc/plan.rst` section Clock tree, and
-`doc/design_review.rst` rows N1 to N9):
-
-- The former last round is now `eco3`. It times and repairs on sign-off's corner scaling (capacitance alone),
-  with its clock step on the kit's, and runs the loads step, which now puts an sg13g2_buf_8 beside a logic cell
-  that is already the strongest of its kind.
-- Two check-and-fix rounds, `eco4` and `eco`, time the routed layout of the round before on sign-off's scaling,
-  with the SDC read again once the parasitics are in, so that the port budgets count from sign-off's reference
-  pin. They pass a layout through at 5 ps of setup and 20 ps of hold with nothing to size, and otherwise repair
-  with 30 ps and 50 ps of margin and route again. On the failing final layout such a session read setup
-  -0.0055 ns and hold -0.0024 ns where sign-off read -0.0077 and -0.0024 ns; before, the round's sessions had
-  read +0.018 ns of setup there, since the SDC was read before the parasitics.
-
-The check-and-fix rounds of aa39e66, run alone on that run's failing final layout (development build), mended
-it: `eco4` buffered `_68045_`, repaired and routed 21 nets, and `eco` passed its layout through, with sessions
-reading setup +0.027 ns and hold +0.073 ns where sign-off's timing, electrical, parasitics and routing checks
-then read +0.0245 and +0.0727 ns and passed (`runs/clock_tree.rst`, section Check-and-fix rounds). The rest of
-sign-off and the own checks were not run on it.
-
-In a development chain from the same run's eco2 layout, `eco4`'s functional step crashed in OpenROAD at its
-first setup move (signal 11 in the global router's code, at a pin swap, and with pin swaps left out at a
-rebuffer). The cause is in `repair_timing` itself: when every net has a wire (`design_is_routed`), it switches
-the resizer to routed parasitics, and its moves then ask a global router that has loaded no nets. Commit
-7dad4f2 has `design_is_routed` answer no while the ECO repairs run, so the resizer keeps the extraction and
-estimates the nets that its moves change (`runs/clock_tree.rst`, section The repair crash found). With it,
-`eco4` and `eco` ran that chain to a final layout (development build: flow and first two rounds of the clean
-run at ff5bc77, `eco3` at aa39e66), and sign-off on it passed every check but record, which compares with
-release 1.0's figures (29 passed, drc and lvs included; setup +0.0197 ns, hold +0.0763 ns, 58.05 mW), and every
-own check passed (`runs/clock_tree.rst`, section The chain from the eco2 layout to a final layout). A run from
-a clean clone of f2f84a5 (`make eco3`) rebuilt that chain's flow layout and first three rounds byte for byte, and
-`eco4` of the current code rebuilt its fourth round, so a whole run from a clean checkout is expected to rebuild
-the layout that passed; that run has not been made.
+The way to 1.1 is recorded in `runs/clock_tree.rst`. A first run from a clean checkout at ff5bc77 met every
+clock target and the power target but missed setup by 0.008 ns, fast hold by 0.002 ns and one slew, all after
+its last route step, which nothing but sign-off timed. Commits fdbf5ec to aa39e66 answer that with two
+check-and-fix rounds, `eco4` and `eco`, that time the routed layout of the round before on sign-off's corner
+scaling, with the SDC read again once the parasitics are in, pass a layout through at 5 ps of setup and 20 ps
+of hold with nothing to size, and otherwise repair and route again (`doc/design_review.rst`, rows N1 to N9). On a chain of development builds
+from that run's layouts, `eco4` crashed in OpenROAD at its first setup move: `repair_timing` switches the
+resizer to routed parasitics when every net has a wire (`design_is_routed`), and its moves then ask a global
+router that has loaded no nets. Commit 7dad4f2 has `design_is_routed` answer no while the ECO repairs run
+(section The repair crash found). That chain then reached a final layout that passed sign-off, and the release
+run rebuilt it.
 
 The RTL of release 1.0 was frozen at commit a8481ea; release 1.1 adds the macro gates (commit aed016a). The third pass ran the flow from synthesis with the closure fixes (buffers at
 unbuffered input ports and beside far-driven macro inputs, a clock buffer beside each macro and the macros' delay
@@ -92,7 +67,7 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 - at 0247a40 (four rounds, cached flow and first three rounds): SIGNOFF PASS, every own check passed.
 - at 483b462, from a clean checkout: the release run above.
 
-| target | limit | release 1.0, run from a clean checkout (483b462) | 1.1 in progress, development chain ending at 7dad4f2 (not a clean run) |
+| target | limit | release 1.0, run from a clean checkout (483b462) | release 1.1, run from a clean checkout (2a6ec86) |
 |---|---|---|---|
 | throughput at depth 16, workload | 250 input bytes per 1000 cycles or more | 330 (bench on the RTL) | 330 (bench on the RTL) |
 | bench on the RTL and the routed netlist | every run passes | pass (bench, gatesim) | pass (bench, gatesim) |
@@ -124,30 +99,18 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 | no unknown control output after reset (own check) | none | pass | pass |
 | utilization (own check) | 53% | 52.65% | 51.70% |
 | nothing on TopMetal2 (own check) | none | none | none |
-| die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um |
+| die area (goal) | 5,770,000 um2 at most | 5,765,546 um2: die 3,038.40 x 1,897.56 um, core 2,970.24 x 1,829.52 um | 5,764,635 um2: die 3,037.92 x 1,897.56 um, core 2,969.76 x 1,829.52 um |
 
-Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv` at the tag
-`release-1.0`, `runs/closure.rst`,
-`runs/paths.rst`, `runs/power_ir.rst`). Those of 1.1 come from the development chain that ends with `eco4` and
-`eco` at 7dad4f2 (sign-off report and own checks of its final layout; `runs/clock_tree.rst`, section The chain
-from the eco2 layout to a final layout); the clock rows are the clock tree record of that layout. Its record
-check failed against release 1.0's figures. A second whole sign-off of the same layout with `--record`
-(development build at 7dad4f2) ended `SIGNOFF PASS hailsham_mf: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` and wrote its figures to `runs/signoff.csv`, which the release run is to compare with
-and confirm. The run from a clean checkout
-at ff5bc77 gave the same power, IR, die and clock figures within 0.002 ns and missed setup (-0.008 ns), fast hold
-(-0.002 ns) and one slew (see Status).
+Figures of release 1.0 come from its run from a clean checkout at 483b462 (`runs/signoff.csv` at 483b462,
+`runs/closure.rst`, `runs/paths.rst`, `runs/power_ir.rst`). Those of release 1.1 come from its run from a clean checkout at 2a6ec86
+(`runs/signoff.csv`, the run's sign-off report and own checks; `runs/clock_tree.rst`, section Release run of 1.1,
+and `runs/power_ir.rst`); the clock rows are the clock tree record of its final layout.
 
 ## Open items
 
-Release 1.1 is open on these items (see Status):
+These weaknesses stand in release 1.1; none of them fails a sign-off check or an own check.
 
-- No run from a clean checkout has passed sign-off. The run at ff5bc77 failed slack and electrical after its
-  last route step. The check-and-fix rounds, the loads buffer and the repair fix of fdbf5ec to 7dad4f2 have
-  run only in development builds on that run's layouts (see Status), and a run from a clean checkout of them
-  (about five hours on eight threads, then `--release`) is still to come, as is the tag `release-1.1`.
-  `runs/signoff.csv` holds the development chain's figures until that run confirms them.
-- In the check round `eco4` of the development chain, each step's session read its repairs as met while the
+- In the check round `eco4` of the release run, each step's session read its repairs as met while the
   timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
   round's extraction of the routed layout (+0.022 ns) showed the result. About half of the gap is the resizer's
   own estimate of the nets it changed against a fresh one, and half the legalisation of its new buffers (up to
@@ -168,7 +131,9 @@ Release 1.1 is open on these items (see Status):
   logic.
 - Power: 58.05 mW by sign-off and 58.85 mW by the own check meet 60 mW with little margin. The tree still holds
   sg13g2_buf_16 at its upper levels, and no register beyond the unit gates was gated.
-- The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650.
+- The ECO's filtered parasitics drop coupling entries towards removed nets, which OpenSTA reports as STA-1650
+  (587, 3,355 and 186 lines in the sessions of `eco2`, `eco3` and `eco4` of the release run). No session of any
+  round logged STA-1651.
 - The lift takes setup from paths launched in lifted subtrees, which the rounds' repairs win back with logic. A
   lift bounded by each subtree's launch slack needed 714 delay buffers where the plain lift needed 206 in a
   session, so it is not used.
@@ -205,11 +170,11 @@ unconnected supplies, the floorplan and scan targets), and `signoff run --early`
 `build/`. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the layout from a clean checkout to the GDS (about 65 minutes on eight threads alone), runs
-the five ECO rounds on it (`make eco1` to `make eco4`, then `make eco`, each 40 to 70 minutes when it repairs,
+the five ECO rounds on it (`make eco1` to `make eco4`, then `make eco`, each 35 to 47 minutes when it repairs in the release run of 1.1,
 up to half of it in the route step; `flow/eco_round.py` lists the rounds and their settings, and writes the time of each stage to `eco_times.txt` in
-each round's results folder; the rounds after the second pass the layout through unchanged, in about ten minutes,
+each round's results folder; the rounds after the second pass the layout through unchanged, in about five minutes,
 when their own timing meets their pass-through levels and their steps before the repairs change nothing), runs
-`signoff run signoff/hailsham_mf.toml` on the last round's layout (about 35 minutes, most of it drc and lvs) with the project's own checks beside it
+`signoff run signoff/hailsham_mf.toml` on the last round's layout (about 30 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, the clock tree record with the tree's
 targets at the slow and typical corners, utilization, TopMetal2, scan shift, the four-state run, power of the
 three bench windows with their activity files and the IR drop of each rail at 1.25 times the workload power into
