@@ -308,10 +308,14 @@ Input stream
 - Without ``tlast`` on beat 512 the block ends with beat 512 and is compressed.
   FRAME_ERR is set when beat 512 is accepted. The following beats are accepted and
   dropped up to and including the next beat with ``tlast``.
-- ``s_axis_tready`` is high in a cycle in which Hailsham-MF can take a beat. A loading
-  lane takes at most one beat in eight cycles, and dropped beats are taken one a
-  cycle. The input waits while the next lane in turn is still busy with an earlier
-  block, and after a core reset until lane 0 has finished its head fill (512 cycles).
+- ``s_axis_tready`` is high in a cycle in which Hailsham-MF can take a beat. A
+  one-beat register at the port takes the next beat while the loading lane writes the
+  last one, and the lane takes one beat in eight cycles. Beat k of a block (from 0) is
+  accepted at the earliest 8k-4 cycles after beat 0 and 2 cycles after beat k-1.
+  Dropped beats are taken one a cycle. The input waits while the next lane in turn is
+  busy (STATUS.LANE0_BUSY or LANE1_BUSY), and is free from the edge at which that bit
+  is cleared. It also waits after a core reset until lane 0 has finished its head fill
+  (512 cycles).
 - ``s_axis_tready`` is 0 while ``mbist_mode`` is high.
 - BLOCKS_IN counts a block when its last kept beat is accepted.
 
@@ -346,7 +350,9 @@ Output in-block flag
    ``tlast`` is transferred. Only the joint reset clears it. A core reset in the
    middle of an output block ends that block without ``tlast``. After a core-only
    reset with the flag set, the first word sent is a terminator beat with
-   ``m_axis_tkeep`` = 8'h00, ``m_axis_tlast`` = 1 and ``m_axis_tdata`` = 0.
+   ``m_axis_tkeep`` = 8'h00, ``m_axis_tlast`` = 1 and ``m_axis_tdata`` = 0. The
+   terminator beat is offered from the second cycle after the core reset ends. With
+   ``mbist_mode`` high it is not offered until a core reset with ``mbist_mode`` low.
 
 The formatter must discard every word up to and including a word with
 ``m_axis_tkeep`` = 8'h00. No normal block ends with such a word, and the terminator
@@ -432,7 +438,9 @@ Register map
      -
      - 1
      - LANE0_BUSY
-     - lane 0 is in its head fill or holds a block
+     - lane 0 is in its head fill or holds a block: set at the edge after the block's
+       first beat is accepted, cleared when the merger has read the block, at most 5
+       words before its last word is transferred
    * -
      -
      -
@@ -509,9 +517,11 @@ Memory BIST pins
 - With ``mbist_mode`` high, the BIST starts in the first cycle after the core reset
   ends, and both stream ports are held (``s_axis_tready`` = 0,
   ``m_axis_tvalid`` = 0). The AXI4-Lite slave works normally.
-- ``mbist_done`` rises when the March C- run over all 16 macros is finished, about
-  10,240 core cycles after the reset. ``mbist_fail``, STATUS.MBIST_FAIL and MBIST_MAP
-  are read once ``mbist_done`` is high. Before that their value carries no meaning.
+- ``mbist_done`` rises when the March C- run over all 16 macros is finished, at the
+  10,256th rising edge of ``core_clk`` after the edge at which the core domain leaves
+  reset (89.2 us at 115 MHz), at any compare width. ``mbist_fail``, STATUS.MBIST_FAIL
+  and MBIST_MAP are read once ``mbist_done`` is high. Before that their value carries
+  no meaning.
 - The results are held until the next core reset.
 - After a BIST run the macros hold no valid data. ``rst_n`` must be pulsed with
   ``mbist_mode`` low before functional use, and the head fill runs after that reset.
@@ -528,11 +538,11 @@ Register accesses
   changes (a counter step or a new framing error). The read returns the value before
   the change.
 - A DEPTH write while blocks are in flight. A lane samples DEPTH when it enters
-  SEARCH, shortly after its block's last beat. Blocks already in SEARCH or waiting
-  for output keep the depth they sampled, and the new value applies from the next
-  block to enter SEARCH. For a block whose last beat was accepted before the write
-  but whose lane had not yet entered SEARCH, the order is free and either depth may
-  apply.
+  SEARCH, at most 23 core cycles after its block's last beat is accepted. Blocks
+  already in SEARCH or waiting for output keep the depth they sampled, and the new
+  value applies from the next block to enter SEARCH. For a write accepted up to 23
+  core cycles after a block's last beat the order is free and either depth may apply
+  to that block; a write accepted 24 or more cycles after it never applies to it.
 - A FRAME_ERR clear and a new framing error. The clear acts in both core cycles of
   the ``axil_clk`` cycle after the write is accepted. A framing error in the same
   core cycle as the clear wins, so FRAME_ERR stays set. A framing error in the first
@@ -606,8 +616,8 @@ core alone             beat on ``s_axis``           accepted once, at the earlie
                                                     otherwise the first beat of a block for lane 0,
                                                     taken after lane 0's head fill
 core alone             ``m_axis_tready`` high       the terminator beat if the output in-block flag
-                                                    is set, otherwise no word until lane 0's block
-                                                    has been searched
+                                                    is set (section Output stream), otherwise no
+                                                    word until lane 0's block has been searched
 core alone             AXI4-Lite read of STATUS     the core registers' reset values until they
                                                     change
 core alone, BIST       ``mbist_mode`` high          the BIST starts in that cycle

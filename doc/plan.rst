@@ -14,16 +14,19 @@ BIST controller, the clock divider and the reset synchronisers.
 - Module names start with ``hmf_``. The lanes are ``u_lane0`` and ``u_lane1``.
 - The modes are ``func``, ``shift`` (full-scan shift at 25 MHz) and ``bist``.
 - The ports and registers are specified in *Hailsham-MF interface*.
-- ``CMP_BYTES`` (4 to 8, default 8) sets how many bytes the extender compares per
-  cycle. It changes cycle counts only, never the output. It is set after the first
-  synthesis to come nearest the planned 31,000 cells.
+- ``CMP_BYTES`` (4 to 8, default 4) sets how many bytes the extender compares per
+  cycle. It changes cycle counts only, never the output. The delivered design uses 4,
+  the width that comes nearest the planned 31,000 cells (run record *Cell count and
+  compare width*).
 
 Data flow
 ---------
 
 The distributor gives the first block after each core reset to lane 0, the next to
-lane 1, and so on. A loading lane takes one beat in eight cycles, so a full block
-loads in 4096 cycles, and the input waits while the next lane in turn is busy.
+lane 1, and so on. A one-beat register in the distributor takes the next beat while
+the loading lane writes the last one, and the lane takes one beat in eight cycles, so
+the 512 beats of a full block are accepted over at least 4084 cycles. The input waits
+while the next lane in turn is busy.
 
 Each lane then runs LOAD, SEARCH and DRAIN. LOAD writes the block into two copies of
 the window and builds the hash chains. SEARCH finds the matches and writes each match's
@@ -101,8 +104,8 @@ FILL
    names position 0, which is a real position.
 
 LOAD
-   The lane takes one beat in eight cycles and writes it at the same address into
-   copy A and copy B. The hash unit inserts one position a cycle. A position needs
+   The lane takes one beat in eight cycles from the distributor's one-beat register
+   and writes it at the same address into copy A and copy B. The hash unit inserts one position a cycle. A position needs
    the 5 bytes from it onward, so the positions of one beat are inserted once the
    next beat has arrived. A block of N bytes loads in about N cycles.
 
@@ -115,8 +118,9 @@ SEARCH
 DRAIN
    When the merger reaches the lane's block it reads copy B through the lane's drain
    port. The port takes one unaligned 8-byte read a cycle and returns the data in the
-   third cycle after the request. The lane is free again when the merger signals the
-   end of the drain.
+   third cycle after the request. The lane is free for its next block once the merger
+   has read the whole block out of it, which is up to 5 words (4 in the merger's
+   buffer and the word offered) before the block's last word is transferred.
 
 A lane cannot load its next block before it has been drained. While one lane
 searches, the merger can drain the other lane.
@@ -269,7 +273,7 @@ is at least 255, then the remainder). The last sequence holds only the last lite
 run, with no offset.
 
 The search keeps the LZ4 end rules. The last 5 bytes of a block are literals, and no
-match starts in the last 12 bytes.
+match starts after position N-12.
 
 The bytes are packed little-endian into 64-bit words (byte 8w+k of the block's output
 in tdata[8k+7:8k] of word w). ``tkeep`` marks the bytes of the last word and ``tlast``
@@ -792,7 +796,10 @@ D (cycles)                           1,436    1,460
   cycles, 4,488 below the 28,672 limit.
 - The eight blocks compress 32,768 bytes to 16,471 (ratio 1.989), each between 1.957
   and 2.011.
-- With ``CMP_BYTES`` = 4 the worst block falls to 0.273 bytes a cycle, so we keep 8.
+- With ``CMP_BYTES`` = 4 the model's worst block falls to 0.273 bytes a cycle. The
+  delivered design uses 4, and the testbench's workload run on its RTL takes 330 input
+  bytes per 1000 cycles at depth 16 (the bench check of the sign-off run,
+  ``runs/signoff.csv``).
 - Incompressible blocks are slower (about 40,800 SEARCH cycles, 0.18 bytes a cycle).
   The throughput target applies to the 2:1 workload only.
 
