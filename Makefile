@@ -23,7 +23,7 @@ ci-model:
 	python3 -m unittest model/test_model.py
 
 ci-function:
-	signoff run signoff/hailsham_mf.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(FUNCTION_CORES)
+	signoff run signoff/hailsham_mf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(FUNCTION_CORES)
 
 ci-early: ci-flow
 	signoff run signoff/hailsham_mf.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(NUM_CORES)

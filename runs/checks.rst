@@ -29,6 +29,17 @@ listed after the table.
    * - ``scripts/check_floorplan.tcl``
      - a copy A macro turned and moved, a pin on the wrong edge, a cell in a keep-out
      - ``Floorplan check: FAIL: u_lane0 u_win_a_even pins face north (MX), wanted south`` and six more
+   * - ``scripts/check_floorplan.tcl``, scan chains
+     - a copy of the placed database of bd58017 with the SCD pin of chain 5's flop at position 400 cut; separately,
+       the same with the SCE pin of chain 2's flop at position 100 cut as well
+     - ``Floorplan check: FAIL: scan chain 5: 400 flops from scan_in[5] to scan_out[5], wanted 896; after 400 flops
+       the chain reaches no scan flop``, ``FAIL: 7173 scan flops, 6677 on the chains, 496 off every chain`` and
+       ``FAIL: 1 scan data pins unconnected``; with the second cut also ``1 scan enable pins not on scan_en
+       through buffers`` (exit 1 on both). The good database passes with eight chains of 897 and 896 flops
+   * - ``scripts/check_constraints.tcl``, scan pins
+     - the second broken database above, shift mode
+     - ``Constraint check (shift): 2 unconnected scan pins`` with both pins named, then ``FAIL, 2 problems
+       above.``
    * - ``scripts/placed_timing.tcl``
      - period cut to 7 ns
      - ``Placed timing: FAIL, setup -1.722 ns is below the placement target -0.43 ns.`` Again with the
@@ -49,6 +60,10 @@ listed after the table.
    * - ``scripts/scan_shift_sim.py``
      - chain 3 listed two flops short; separately, SCD of chain 5 position 400 cut
      - ``SCAN FAIL`` on chain 3 from cycle 1857 (498 bits), and on chain 5 from cycle 897 (973 bits)
+   * - ``scripts/scan_shift_sim.py``, chain list against the netlist
+     - the chain list of the placed database of bd58017 with the last flop of chain 7 left out
+     - ``SCAN FAIL: 1 scan flops of the netlist are on no chain of .../chains_short.txt, the first
+       u_lane1.u_hash.fill_count[5]$_DFFE_PN0P_`` (exit 1)
    * - ``scripts/xcheck_sim.py``
      - reset pin of the ``m_axis_tvalid`` flop tied to X
      - ``m_axis_tvalid`` unknown from cycle 3403, and the block never ends

@@ -27,17 +27,17 @@ foreach line [split $log "\n"] {
 }
 
 # CHECK_SETUP
-# Scan data and enable pins that are still unconnected (a database from before the chains are stitched
-# after global placement) are counted apart. Case analysis leaves logic of the other mode untimed (the stopped
-# BIST clock in func), so an endpoint fails only where no mode times it: in shift, which clocks every
-# register, at once, and in the functional modes where neither func nor bist times it (the bist run reads
-# the func run's list). Every other finding of check_setup fails.
+# The database is read after detailed placement, when the chains are stitched, so a scan data or enable pin
+# without a net fails (scripts/check_floorplan.tcl follows the chains themselves). Case analysis leaves logic
+# of the other mode untimed (the stopped BIST clock in func), so an endpoint fails only where no mode times it:
+# in shift, which clocks every register, at once, and in the functional modes where neither func nor bist
+# times it (the bist run reads the func run's list). Every other finding of check_setup fails.
 if {!$failed} {
   set reports $::env(HMF_REPORTS)
   file mkdir $reports
   check_setup -verbose > $reports/check_setup_$mode.txt
   set stream [open $reports/check_setup_$mode.txt]
-  set unstitched 0
+  set unstitched {}
   set untimed {}
   set endpoint_list 0
   foreach line [split [read $stream] "\n"] {
@@ -59,7 +59,7 @@ if {!$failed} {
     }
     set pin [sta::find_pin $line]
     if {$pin ne "NULL" && [get_property $pin lib_pin_name] in {SCD SCE} && [$pin net] eq "NULL"} {
-      incr unstitched
+      lappend unstitched $line
     } else {
       lappend untimed $line
     }
@@ -68,8 +68,12 @@ if {!$failed} {
   set stream [open $reports/unconstrained_$mode.txt w]
   puts -nonewline $stream [join [lsort $untimed] "\n"]
   close $stream
-  puts "Constraint check ($mode): $unstitched unconnected scan pins left for stitching,\
+  puts "Constraint check ($mode): [llength $unstitched] unconnected scan pins,\
     [llength $untimed] other unconstrained endpoints."
+  foreach endpoint [lrange $unstitched 0 9] {
+    puts "Constraint check ($mode): unconnected scan pin: $endpoint"
+  }
+  incr problems [llength $unstitched]
 
   set never {}
   if {$mode eq "shift"} {

@@ -290,6 +290,131 @@ verdict [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
 verdict [expr {$clock_gates > 0 && [$block findInst u_clock_divider.u_gate.u_cell] ne "NULL"}] \
   "$clock_gates clock gates driving registers, divider gate u_clock_divider.u_gate.u_cell present"
 
+# SCAN CHAINS
+# Eight chains, chain i from scan_in[i] to scan_out[i], with the lengths that the integration note gives (section
+# Scan). A chain is followed from the port's net through buffers only (port, repair and hold buffers) to the one
+# scan data pin (SCD) that the net reaches, then on from that flop's Q, until a net reaches scan_out[i] and no
+# SCD pin. Every scan flop must be on exactly one chain, with its SCD and SCE connected and its SCE driven from
+# scan_en through buffers only. An inverter on a chain, a fork to two SCD pins or a loop stops that chain.
+set chain_lengths {897 897 897 897 897 896 896 896}
+
+proc scan_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# The scan data pins and scan_out ports that a net reaches through buffers, and the nets it passes.
+proc scan_reach {start} {
+  set scd {}
+  set ports {}
+  set nets [list $start]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend scd $inst
+      } elseif {[scan_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $scd $ports [dict values $seen]]
+}
+
+set scan_insts {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    lappend scan_insts $inst
+  }
+}
+set on_chain [dict create]
+for {set c 0} {$c < [llength $chain_lengths]} {incr c} {
+  set wanted [lindex $chain_lengths $c]
+  set in_port [$block findBTerm "scan_in\[$c\]"]
+  set length 0
+  set ended 0
+  set stop "scan_in\[$c\] is missing or unconnected"
+  set net [expr {$in_port eq "NULL" ? "NULL" : [$in_port getNet]}]
+  while {$net ne "NULL"} {
+    lassign [scan_reach $net] scd ports
+    if {[llength $scd] == 0} {
+      if {[llength $ports] == 1 && [lindex $ports 0] eq "scan_out\[$c\]"} {
+        set ended 1
+        set stop ""
+      } else {
+        set stop "after $length flops the chain reaches no scan flop and the ports {$ports}"
+      }
+      break
+    }
+    if {[llength $scd] > 1 || [llength $ports] > 0} {
+      set stop "after $length flops the chain forks to [llength $scd] scan data pins and the ports {$ports}"
+      break
+    }
+    set inst [lindex $scd 0]
+    if {[dict exists $on_chain [$inst getName]]} {
+      set stop "after $length flops the chain reaches [$inst getName] again, of chain [dict get $on_chain [$inst getName]]"
+      break
+    }
+    dict set on_chain [$inst getName] $c
+    incr length
+    set q [$inst findITerm Q]
+    set net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
+    if {$net eq "NULL"} {
+      set stop "[$inst getName] has no net on Q"
+    }
+  }
+  verdict [expr {$ended && $length == $wanted}] \
+    "scan chain $c: $length flops from scan_in\[$c\] to scan_out\[$c\], wanted $wanted[expr {$stop eq "" ? "" : "; $stop"}]"
+}
+set enable_ids [dict create]
+set enable_port [$block findBTerm scan_en]
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+  lassign [scan_reach [$enable_port getNet]] unused unused enable_nets
+  foreach net $enable_nets {
+    dict set enable_ids [$net getId] 1
+  }
+}
+set off_chain {}
+set open_scd {}
+set open_sce {}
+foreach inst $scan_insts {
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend off_chain [$inst getName]
+  }
+  if {[[$inst findITerm SCD] getNet] eq "NULL"} {
+    lappend open_scd [$inst getName]
+  }
+  set sce [[$inst findITerm SCE] getNet]
+  if {$sce eq "NULL" || ![dict exists $enable_ids [$sce getId]]} {
+    lappend open_sce [$inst getName]
+  }
+}
+verdict [expr {[llength $scan_insts] > 0 && [llength $off_chain] == 0}] \
+  "[llength $scan_insts] scan flops, [dict size $on_chain] on the chains, [llength $off_chain] off every chain\
+  [lrange $off_chain 0 4]"
+verdict [expr {[llength $open_scd] == 0 && [llength $open_sce] == 0}] \
+  "[llength $open_scd] scan data pins unconnected [lrange $open_scd 0 4], [llength $open_sce] scan enable pins\
+  not on scan_en through buffers [lrange $open_sce 0 4]"
+
 # ROUTING LAYERS
 # Signals on Metal1 to Metal5 only, the supply grid on Metal5 and TopMetal1, and nothing at all on TopMetal2.
 # Before routing, signal layers are held by the flow settings above and by the pins here.

@@ -10,6 +10,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", "hailsham_mf", "base")
 CHAINS = 8
+SCAN_CELL = "sg13g2_sdf"
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_DIR = os.path.join(KIT, "sg13g2_sram", "verilog")
@@ -72,8 +73,8 @@ def read_chains(path):
 
 
 def read_instances(path):
-    # Instance lines of a flat netlist: cell name, instance name, opening parenthesis.
-    instances = set()
+    # Instance lines of a flat netlist: cell name, instance name, opening parenthesis. Gives the cell of each.
+    instances = {}
     pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
     top = False
     with open(path) as stream:
@@ -82,7 +83,7 @@ def read_instances(path):
                 top = True
             match = pattern.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                instances.add(match.group(2).lstrip("\\"))
+                instances[match.group(2).lstrip("\\")] = match.group(1)
     if not top:
         fail(f"{path} holds no module hailsham_mf")
     return instances
@@ -130,6 +131,18 @@ def main():
     missing = [name for name in names if name not in instances]
     if missing:
         fail(f"{len(missing)} flops of {chains} are not in the netlist, the first {missing[0]}")
+    # The chain list must hold every scan flop of the netlist, and nothing else.
+    scan_flops = sorted(name for name, cell in instances.items() if cell.startswith(SCAN_CELL))
+    listed = set(names)
+    left_out = [name for name in scan_flops if name not in listed]
+    if not scan_flops:
+        fail(f"{netlist} holds no scan flop ({SCAN_CELL}*)")
+    if left_out:
+        fail(f"{len(left_out)} scan flops of the netlist are on no chain of {chains}, the first {left_out[0]}")
+    not_scan = [name for name in names if not instances[name].startswith(SCAN_CELL)]
+    if not_scan:
+        fail(f"{len(not_scan)} instances of {chains} are not scan flops, the first {not_scan[0]}")
+    print(f"{len(scan_flops)} scan flops in the netlist, all on the chains")
     print("chain lengths " + " ".join(str(length) for length in lengths))
 
     # CELL MODELS

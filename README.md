@@ -164,9 +164,12 @@ The test command is
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/hailsham_mf.toml --only lock,design,bench,mutants`, the flow
-through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies, the floorplan and scan targets), and `signoff run --early` on the placed database. Outputs go to
+It runs the model's self-test, `signoff run signoff/hailsham_mf.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement with its checks (unconstrained endpoints and unconnected scan data or enable pins,
+constraints that match nothing, illegal macros, unconnected supplies, the floorplan targets, and the scan
+targets: every flop a scan flop, eight chains from `scan_in[i]` to `scan_out[i]` of the lengths that the
+integration note gives, followed through buffers on the placed database, every scan flop on one of them and its
+enable on `scan_en`), and `signoff run --early` on the placed database. Outputs go to
 `build/`. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the layout from a clean checkout to the GDS (about 65 minutes on eight threads alone), runs
@@ -176,7 +179,7 @@ each round's results folder; the rounds after the second pass the layout through
 when their own timing meets their pass-through levels and their steps before the repairs change nothing), runs
 `signoff run signoff/hailsham_mf.toml` on the last round's layout (about 30 minutes, most of it drc and lvs) with the project's own checks beside it
 (`make own-checks`: clock arrival by group for each corner and mode, the clock tree record with the tree's
-targets at the slow and typical corners, utilization, TopMetal2, scan shift, the four-state run, power of the
+targets at the slow and typical corners, utilization, TopMetal2, scan shift (with a chain list that must hold every scan flop of the netlist), the four-state run, power of the
 three bench windows with their activity files and the IR drop of each rail at 1.25 times the workload power into
 `build/handoff/power/`, the BIST fault test on the RTL and the netlist, and the stricter antenna deck), and
 writes the hand-off views (`make views`: GDS, LEF, netlists, SPEF and a Liberty model per corner, an SDC per mode
