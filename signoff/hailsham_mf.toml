@@ -61,8 +61,9 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "the registers are word-aligned, and the writable bits (DEPTH and the FRAME_ERR clear) all lie in bits 4 to 0 of byte 0"
 
 # REGISTERS MERGED OR RE-ENCODED BY SYNTHESIS
-# From the rtl check of the first and second full passes, which found no partner for these RTL registers in the
-# final netlist; what they feed rests on the check's random runs. Each entry names whole registers.
+# Exactly what the rtl check of the final netlist cannot pair with the RTL; what these registers feed rests on
+# the check's random runs, and every other register is proved. Whole registers are named only in the first
+# entry, the state, count and kind registers that synthesis re-encodes; the others name single bits.
 [[retimed]]
 registers = ["u_lane0.u_search.u_current_side.kind_issue*", "u_lane1.u_search.u_current_side.kind_issue*",
   "u_lane0.u_search.u_walker.kind_issue*", "u_lane1.u_search.u_walker.kind_issue*",
@@ -71,21 +72,58 @@ registers = ["u_lane0.u_search.u_current_side.kind_issue*", "u_lane1.u_search.u_
   "u_lane0.u_search.u_walker.count*", "u_lane1.u_search.u_walker.count*",
   "u_lane0.u_search.u_queue.tail*", "u_lane1.u_search.u_queue.tail*",
   "u_lane0.u_ctrl.startup*", "u_lane1.u_ctrl.startup*"]
-reason = "state, count and kind registers of the walker, the read queue and the lane control that synthesis re-encoded or merged, so that the final netlist's registers of these names do not match the RTL's bits"
+reason = "the kinds of the reads that the current side and the walker issue, the walker's data kind, state and hop count, the read queue's tail and the lane control's start-up count, which synthesis re-encodes, so that the final netlist's registers of these names hold another code"
 
 [[retimed]]
-registers = ["u_lane0.u_search.u_current_side.held_bytes*", "u_lane1.u_search.u_current_side.held_bytes*",
-  "u_lane0.u_search.b_bytes*", "u_lane1.u_search.b_bytes*"]
-reason = "bits of the held window bytes and of the other side's bytes that synthesis merged with registers of equal value or removed as constants"
+registers = ["u_lane0.u_search.u_current_side.held_bytes[0]", "u_lane0.u_search.u_current_side.held_bytes[1]",
+  "u_lane0.u_search.u_current_side.held_bytes[2]", "u_lane0.u_search.u_current_side.held_bytes[3]",
+  "u_lane0.u_search.u_current_side.held_bytes[4]", "u_lane0.u_search.u_current_side.held_bytes[5]",
+  "u_lane0.u_search.u_current_side.held_bytes[6]", "u_lane0.u_search.u_current_side.held_bytes[7]",
+  "u_lane0.u_search.u_current_side.held_bytes[8]", "u_lane0.u_search.u_current_side.held_bytes[9]",
+  "u_lane0.u_search.u_current_side.held_bytes[10]", "u_lane0.u_search.u_current_side.held_bytes[11]",
+  "u_lane0.u_search.u_current_side.held_bytes[12]", "u_lane0.u_search.u_current_side.held_bytes[13]",
+  "u_lane0.u_search.u_current_side.held_bytes[14]", "u_lane0.u_search.u_current_side.held_bytes[15]",
+  "u_lane0.u_search.u_current_side.held_bytes[16]", "u_lane0.u_search.u_current_side.held_bytes[17]",
+  "u_lane0.u_search.u_current_side.held_bytes[18]", "u_lane0.u_search.u_current_side.held_bytes[19]",
+  "u_lane0.u_search.u_current_side.held_bytes[20]", "u_lane0.u_search.u_current_side.held_bytes[21]",
+  "u_lane0.u_search.u_current_side.held_bytes[22]", "u_lane0.u_search.u_current_side.held_bytes[23]",
+  "u_lane0.u_search.u_current_side.held_bytes[88]", "u_lane0.u_search.u_current_side.held_bytes[89]",
+  "u_lane0.u_search.u_current_side.held_bytes[90]", "u_lane0.u_search.u_current_side.held_bytes[91]",
+  "u_lane0.u_search.u_current_side.held_bytes[92]", "u_lane0.u_search.u_current_side.held_bytes[93]",
+  "u_lane0.u_search.u_current_side.held_bytes[94]", "u_lane0.u_search.u_current_side.held_bytes[95]",
+  "u_lane1.u_search.u_current_side.held_bytes[0]", "u_lane1.u_search.u_current_side.held_bytes[1]",
+  "u_lane1.u_search.u_current_side.held_bytes[2]", "u_lane1.u_search.u_current_side.held_bytes[3]",
+  "u_lane1.u_search.u_current_side.held_bytes[4]", "u_lane1.u_search.u_current_side.held_bytes[5]",
+  "u_lane1.u_search.u_current_side.held_bytes[6]", "u_lane1.u_search.u_current_side.held_bytes[7]",
+  "u_lane1.u_search.u_current_side.held_bytes[8]", "u_lane1.u_search.u_current_side.held_bytes[9]",
+  "u_lane1.u_search.u_current_side.held_bytes[10]", "u_lane1.u_search.u_current_side.held_bytes[11]",
+  "u_lane1.u_search.u_current_side.held_bytes[12]", "u_lane1.u_search.u_current_side.held_bytes[13]",
+  "u_lane1.u_search.u_current_side.held_bytes[14]", "u_lane1.u_search.u_current_side.held_bytes[15]",
+  "u_lane1.u_search.u_current_side.held_bytes[16]", "u_lane1.u_search.u_current_side.held_bytes[17]",
+  "u_lane1.u_search.u_current_side.held_bytes[18]", "u_lane1.u_search.u_current_side.held_bytes[19]",
+  "u_lane1.u_search.u_current_side.held_bytes[20]", "u_lane1.u_search.u_current_side.held_bytes[21]",
+  "u_lane1.u_search.u_current_side.held_bytes[22]", "u_lane1.u_search.u_current_side.held_bytes[23]",
+  "u_lane1.u_search.u_current_side.held_bytes[88]", "u_lane1.u_search.u_current_side.held_bytes[89]",
+  "u_lane1.u_search.u_current_side.held_bytes[90]", "u_lane1.u_search.u_current_side.held_bytes[91]",
+  "u_lane1.u_search.u_current_side.held_bytes[92]", "u_lane1.u_search.u_current_side.held_bytes[93]",
+  "u_lane1.u_search.u_current_side.held_bytes[94]", "u_lane1.u_search.u_current_side.held_bytes[95]",
+  "u_lane0.u_search.b_bytes[0]", "u_lane0.u_search.b_bytes[1]", "u_lane0.u_search.b_bytes[3]",
+  "u_lane0.u_search.b_bytes[5]", "u_lane0.u_search.b_bytes[6]", "u_lane1.u_search.b_bytes[0]",
+  "u_lane1.u_search.b_bytes[1]", "u_lane1.u_search.b_bytes[3]", "u_lane1.u_search.b_bytes[5]",
+  "u_lane1.u_search.b_bytes[6]", "u_lane1.u_search.b_bytes[7]"]
+reason = "bits 0 to 23 and 88 to 95 of the current side's held window bytes and bits of the other side's bytes, which synthesis merged with registers of equal value or removed"
 
 [[retimed]]
-registers = ["s_axil_rdata*"]
-reason = "the read data register: its bits 16, 18, 19, 22 and 30, which only the ID register sets, load equal values and were merged by synthesis, and the entry names the whole register"
+registers = ["s_axil_rdata[16]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[22]", "s_axil_rdata[30]"]
+reason = "bits 16, 18, 19, 22 and 30 of the read data register, which only the ID register sets, so that they load equal values and synthesis merged them"
 
 [[retimed]]
-registers = ["u_lane0.bist_macro_data", "u_lane1.bist_macro_data", "u_lane0.search_phase", "u_lane1.search_phase",
-  "u_lane0.u_search.run_pos*", "u_lane1.u_search.run_pos*", "u_lane0.u_search.u_extender.stream_rem*",
-  "u_lane1.u_search.u_extender.stream_rem*", "u_lane0.u_search.u_extender.v_backward_next*",
-  "u_lane1.u_search.u_extender.v_backward_next*", "u_lane0.u_search.u_extender.v_forward_next*",
-  "u_lane1.u_search.u_extender.v_forward_next*"]
-reason = "phase flags, the BIST data bit and low bits of positions and counts that synthesis merged with registers of equal value or removed as constants"
+registers = ["u_lane0.bist_macro_data", "u_lane0.search_phase", "u_lane0.u_search.run_pos[0]",
+  "u_lane0.u_search.run_pos[12]", "u_lane0.u_search.u_extender.stream_rem[0]",
+  "u_lane0.u_search.u_extender.v_backward_next[0]", "u_lane0.u_search.u_extender.v_backward_next[1]",
+  "u_lane0.u_search.u_extender.v_forward_next[0]", "u_lane0.u_search.u_extender.v_forward_next[1]",
+  "u_lane1.bist_macro_data", "u_lane1.search_phase", "u_lane1.u_search.run_pos[0]",
+  "u_lane1.u_search.run_pos[12]", "u_lane1.u_search.u_extender.stream_rem[0]",
+  "u_lane1.u_search.u_extender.v_backward_next[0]", "u_lane1.u_search.u_extender.v_backward_next[1]",
+  "u_lane1.u_search.u_extender.v_forward_next[0]", "u_lane1.u_search.u_extender.v_forward_next[1]"]
+reason = "the lanes' BIST data bit and search phase flag, bits 0 and 12 of the run position, bit 0 of the extender's stream count and bits 0 and 1 of its forward and backward verdicts, which synthesis merged with registers of equal value or removed"
