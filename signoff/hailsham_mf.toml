@@ -63,16 +63,20 @@ reason = "the registers are word-aligned, and the writable bits (DEPTH and the F
 # REGISTERS MERGED OR RE-ENCODED BY SYNTHESIS
 # Exactly what the rtl check of the final netlist cannot pair with the RTL; what these registers feed rests on
 # the check's random runs, and every other register is proved. Whole registers are named only in the first
-# entry, the state, count and kind registers that synthesis re-encodes; the others name single bits.
+# entry, the state, count and kind registers that synthesis re-encodes, none of whose bits has a partner; the
+# others name single bits.
 [[retimed]]
 registers = ["u_lane0.u_search.u_current_side.kind_issue*", "u_lane1.u_search.u_current_side.kind_issue*",
   "u_lane0.u_search.u_walker.kind_issue*", "u_lane1.u_search.u_walker.kind_issue*",
   "u_lane0.u_search.u_walker.kind_data*", "u_lane1.u_search.u_walker.kind_data*",
   "u_lane0.u_search.u_walker.state*", "u_lane1.u_search.u_walker.state*",
   "u_lane0.u_search.u_walker.count*", "u_lane1.u_search.u_walker.count*",
-  "u_lane0.u_search.u_queue.tail*", "u_lane1.u_search.u_queue.tail*",
-  "u_lane0.u_ctrl.startup*", "u_lane1.u_ctrl.startup*"]
-reason = "the kinds of the reads that the current side and the walker issue, the walker's data kind, state and hop count, the read queue's tail and the lane control's start-up count, which synthesis re-encodes, so that the final netlist's registers of these names hold another code"
+  "u_lane0.u_search.u_queue.tail*", "u_lane1.u_search.u_queue.tail*"]
+reason = "the kinds of the reads that the current side and the walker issue, the walker's data kind, state and hop count, and the read queue's tail, which synthesis re-encodes, so that no bit of them has a partner in the final netlist"
+
+[[retimed]]
+registers = ["u_lane0.u_ctrl.startup[1]", "u_lane1.u_ctrl.startup[1]"]
+reason = "bit 1 of each lane's start-up count, which synthesis merged or re-encoded: lane 1's has no partner in the final netlist, and lane 0's register of that name does not load the RTL bit's next state"
 
 [[retimed]]
 registers = ["u_lane0.u_search.u_current_side.held_bytes[0]", "u_lane0.u_search.u_current_side.held_bytes[1]",
