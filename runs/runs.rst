@@ -186,6 +186,18 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - 0 router, 0 drc (main rules)
      - 0.982
      - clock_tree.rst
+   * - 1.1 signed off again: flow and rounds from a clean clone of bd58017 on a new machine, then ``make signoff
+       SIGNOFF_ARGS=--record`` at 31acf74 with the narrowed retimed list (SIGNOFF PASS, every own check passed;
+       ``runs/signoff.csv`` unchanged; ``--release`` SIGNOFF PASS at 529fc79, which restores a locked testbench file)
+     - 31acf74, 529fc79
+     - GDS
+     - +0.020
+     - 0
+     - +0.076 (fast, every mode)
+     - 0 (global route)
+     - 0 router, 0 drc (main rules)
+     - 0.983
+     - clock_tree.rst
 
 From the first full pass on, WNS and TNS are sign-off's setup figures in ``func`` at the slow corner and hold is
 its worst functional hold (fast corner), with extracted parasitics and propagated clocks; area is the routed

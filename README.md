@@ -43,6 +43,23 @@ final layout equals that build's byte for byte (DEF and netlist of every round; 
 Release run of 1.1). The git tag `release-1.1` marks the commit. To rebuild release 1.1, check out 2a6ec86 (or
 the tag) in a clean clone and run `make signoff` there.
 
+**Release 1.1 signed off again at commit 529fc79**, with a stricter sign-off configuration and CI and nothing
+else changed: the registers that the rtl check lists as not proved against the RTL are exactly the 132 RTL
+register bits that it cannot pair with the final netlist (whole registers only for the walker's, current
+side's and queue's re-encoded state, count and kind registers), CI runs coverage, and CI's check of the placed
+database follows the eight scan chains. The RTL, constraints and flow are those of 2a6ec86. On a new machine, the
+flow and the five ECO rounds ran from a clean clone of bd58017 (which has the flow and ECO inputs of 2a6ec86) with
+an empty build folder, 3 hours 19 minutes on eight threads. The checkout then moved to 31acf74, whose flow and
+round inputs are the same by content, so `make signoff SIGNOFF_ARGS=--record` rebuilt nothing and ran sign-off,
+the own checks and the views (31 minutes). It ended **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt,
+levels, faults and record not applicable, lock because that checkout had no locked limits beside it), with every
+own check passing and the views' manifest naming commit 31acf74888a6 on a clean tree. `runs/signoff.csv` came
+out unchanged, and the layout picture equals the committed one byte for byte, so the figures in the table are
+those of this run as well. 31acf74 had changed a comment in a locked testbench file, which the lock check of
+`signoff run signoff/hailsham_mf.toml --release` failed on (29 passed, lock failed); 529fc79 restores the
+file, and `--release` on the same build folder at 529fc79 ended **SIGNOFF PASS** (30 checks passed, lock and record
+included). `signoff/pending` is empty.
+
 The way to 1.1 is recorded in `runs/clock_tree.rst`. A first run from a clean checkout at ff5bc77 met every
 clock target and the power target but missed setup by 0.008 ns, fast hold by 0.002 ns and one slew, all after
 its last route step, which nothing but sign-off timed. Commits fdbf5ec to aa39e66 answer that with two
@@ -74,7 +91,7 @@ a load or slew limit on the extracted wires. Whole `make signoff SIGNOFF_ARGS=--
 | coverage | 90% lines and branches | 99.43% lines, 98.70% branches | 99.43% lines, 98.70% branches |
 | mutants | 26 of 30, 14 of 20 | pass, 27 of 30 and 18 of 20 | pass, 27 of 30 and 18 of 20 |
 | size | about 31,000 cells | 54,554 synthesised, 63,282 placed (1.035 mm2) | 54,269 synthesised, 62,467 placed (0.983 mm2) |
-| RTL against the routed netlist (rtl, equiv) | proved | pass | pass |
+| RTL against the routed netlist (rtl, equiv) | proved | pass, with whole registers listed as not proved | pass (runs at 31acf74 and 529fc79): every output, macro input, clock and reset and 7,214 of 7,218 register next states proved; 4 compare points and what the 132 listed RTL bits feed rest on 64 random runs of 20,000 cycles (0 differences); equiv proved in full |
 | setup, slow corner | no negative slack | +0.063 ns (func and BIST) | +0.020 ns (func and BIST) |
 | hold, fast corner | no negative slack | +0.036 ns, every mode | +0.076 ns, every mode |
 | hold, typical corner | no negative slack | +0.115 ns | +0.140 ns |
@@ -109,6 +126,17 @@ and `runs/power_ir.rst`); the clock rows are the clock tree record of its final 
 ## Open items
 
 These weaknesses stand in release 1.1; none of them fails a sign-off check or an own check.
+
+- 132 RTL register bits are not proved against the RTL, since the rtl check finds no partner for them in the
+  final netlist (`signoff/hailsham_mf.toml`, the `[[retimed]]` entries): the re-encoded kind, state, count and
+  tail registers of the walker, current side and queue (32 bits), bit 1 of each lane's start-up count, bits
+  0 to 23 and 88 to 95 of each lane's held window bytes and 11 bits of the other side's bytes, bits 16, 18, 19,
+  22 and 30 of the read data register, and 18 flag, position and verdict bits of the lanes. What they feed rests
+  on the check's 64 random runs of 20,000 cycles, and on the equivalence of the final netlist with the
+  synthesised one, which is proved.
+- The bench decoder's comment in `tb/hmf_tb_lz4_pkg.sv` says that no match starts in the last 12 bytes, while
+  its check, the model and the specification allow a match at position N-12. The file is a locked testbench
+  file, so the comment is left as locked.
 
 - In the check round `eco4` of the release run, each step's session read its repairs as met while the
   timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
