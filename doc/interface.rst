@@ -313,9 +313,9 @@ Input stream
   last one, and the lane takes one beat in eight cycles. Beat k of a block (from 0) is
   accepted at the earliest 8k-4 cycles after beat 0 and 2 cycles after beat k-1.
   Dropped beats are taken one a cycle. The input waits while the next lane in turn is
-  busy (STATUS.LANE0_BUSY or LANE1_BUSY), and is free from the edge at which that bit
-  is cleared. It also waits after a core reset until lane 0 has finished its head fill
-  (512 cycles).
+  busy (STATUS.LANE0_BUSY or LANE1_BUSY). A first beat waiting for that lane is
+  accepted at the second edge after the edge at which the bit is cleared. The input
+  also waits after a core reset until lane 0 has finished its head fill (512 cycles).
 - ``s_axis_tready`` is 0 while ``mbist_mode`` is high.
 - BLOCKS_IN counts a block when its last kept beat is accepted.
 

@@ -19,7 +19,7 @@ package hmf_tb_lz4_pkg;
   // BLOCK DECODER
   // Decodes one LZ4 block into result and returns an empty string, or the first rule it breaks.
   // Besides the format it checks the block's own limits: match length at least 5, offset 1..4095,
-  // no match starting in the last 12 bytes and the last 5 bytes always literals.
+  // no match starting after position length - 12 and the last 5 bytes always literals.
   function automatic string decode_block(const ref byte unsigned src[$], ref byte unsigned result[$], input int length);
     int index = 0;
     int literals;

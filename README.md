@@ -134,9 +134,6 @@ These weaknesses stand in release 1.1; none of them fails a sign-off check or an
   22 and 30 of the read data register, and 18 flag, position and verdict bits of the lanes. What they feed rests
   on the check's 64 random runs of 20,000 cycles, and on the equivalence of the final netlist with the
   synthesised one, which is proved.
-- The bench decoder's comment in `tb/hmf_tb_lz4_pkg.sv` says that no match starts in the last 12 bytes, while
-  its check, the model and the specification allow a match at position N-12. The file is a locked testbench
-  file, so the comment is left as locked.
 
 - In the check round `eco4` of the release run, each step's session read its repairs as met while the
   timing of the database that it wrote read the same mode 50 ps worse (-0.017 and -0.004 ns); only the next
