@@ -188,8 +188,8 @@ global placement. Area is the standard-cell area as placed (macros 1.826 mm2 on 
      - clock_tree.rst
    * - 1.1 signed off again: flow and rounds from a clean clone of bd58017 on a new machine, then ``make signoff
        SIGNOFF_ARGS=--record`` at 31acf74 with the narrowed retimed list (SIGNOFF PASS, every own check passed;
-       ``runs/signoff.csv`` unchanged; ``--release`` SIGNOFF PASS at 529fc79, which restores a locked testbench file)
-     - 31acf74, 529fc79
+       ``runs/signoff.csv`` unchanged; ``--release`` SIGNOFF PASS at 529fc79 and at e185889)
+     - 31acf74, 529fc79, e185889
      - GDS
      - +0.020
      - 0

@@ -55,10 +55,9 @@ the own checks and the views (31 minutes). It ended **SIGNOFF PASS** (28 checks 
 levels, faults and record not applicable, lock because that checkout had no locked limits beside it), with every
 own check passing and the views' manifest naming commit 31acf74888a6 on a clean tree. `runs/signoff.csv` came
 out unchanged, and the layout picture equals the committed one byte for byte, so the figures in the table are
-those of this run as well. 31acf74 had changed a comment in a locked testbench file, which the lock check of
-`signoff run signoff/hailsham_mf.toml --release` failed on (29 passed, lock failed); 529fc79 restores the
-file, and `--release` on the same build folder at 529fc79 ended **SIGNOFF PASS** (30 checks passed, lock and record
-included). `signoff/pending` is empty.
+those of this run as well. `signoff run signoff/hailsham_mf.toml --release` on the same build folder ended
+**SIGNOFF PASS** at 529fc79 (30 checks passed, lock and record included), and again at e185889, whose copy of the
+locked testbench carries the corrected decoder comment (30 passed, 20.3 minutes). `signoff/pending` is empty.
 
 The way to 1.1 is recorded in `runs/clock_tree.rst`. A first run from a clean checkout at ff5bc77 met every
 clock target and the power target but missed setup by 0.008 ns, fast hold by 0.002 ns and one slew, all after
